@@ -58,25 +58,21 @@ module lairg_spd
   logic                          scan_hit;
   logic [POLICY_INDEX_WIDTH-1:0] scan_index;
 
-  // stage k is the root for 0 and level k for 1 to 6
-  logic [LEVELS:0]                      stage_key_valid;
-  logic [LEVELS:0]                      stage_token_valid;
-  logic [LEVELS:0][SLOT_WIDTH-1:0]      stage_slot;
-  logic [LEVELS:0][NODE_BITS-1:0]       stage_node;
-  logic [LEVELS-1:0][3:0]               stage_nibble0;
-  logic [LEVELS-1:0][3:0]               stage_nibble1;
-  logic [LEVELS-1:0][4:0]               stage_size0;
-  logic [LEVELS-1:0][4:0]               stage_size1;
+  logic                                 entry_key_valid;
+  logic                                 entry_token_valid;
+
+  // index 0 is the root, or the key entry for the key stage, and k is level k
+  logic [LEVELS:0]                      node_key_valid;
+  logic [LEVELS:0]                      node_token_valid;
+  logic [LEVELS:0][SLOT_WIDTH-1:0]      slot;
+  logic [LEVELS:0][NODE_BITS-1:0]       node;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]                           last_nibble0;
-  logic [3:0]                           last_nibble1;
-  logic [4:0]                           last_size0;
-  logic [4:0]                           last_size1;
+  logic [LEVELS:0][3:0]                 nibble0;
+  logic [LEVELS:0][3:0]                 nibble1;
+  logic [LEVELS:0][4:0]                 size0;
+  logic [LEVELS:0][4:0]                 size1;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic                                 scan_key_valid;
-  logic                                 scan_token_valid;
   logic [NODE_WIDTH-1:0]                leaf;
-  logic [SLOT_WIDTH-1:0]                scan_slot;
 
   assign scan_out = '0;
 
@@ -170,9 +166,9 @@ module lairg_spd
     .token_table(token_table),
     .token_index(token_index),
     .token_grant(token_grant),
-    .slot_key_valid(stage_key_valid[0]),
-    .slot_token_valid(stage_token_valid[0]),
-    .slot(stage_slot[0]),
+    .slot_key_valid(entry_key_valid),
+    .slot_token_valid(entry_token_valid),
+    .slot(slot[0]),
     .instance_select(instance_select)
   );
 
@@ -181,20 +177,20 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_key_valid(stage_key_valid[0]),
-    .in_token_valid(stage_token_valid[0]),
-    .in_key(stage_slot[0][CUT_WIDTH-1:0]),
-    .in_token_table(stage_slot[0][TOKEN_TABLE_LSB +: TABLE_WIDTH]),
+    .in_key_valid(entry_key_valid),
+    .in_token_valid(entry_token_valid),
+    .in_key(slot[0][CUT_WIDTH-1:0]),
+    .in_token_table(slot[0][TOKEN_TABLE_LSB +: TABLE_WIDTH]),
     .instance_select(instance_select),
     .node_hold(node_hold),
     .node_written(level_written[0]),
-    .out_key_valid(stage_key_valid[1]),
-    .out_token_valid(stage_token_valid[1]),
-    .out_node(stage_node[0]),
-    .out_nibble0(stage_nibble0[0]),
-    .out_nibble1(stage_nibble1[0]),
-    .out_size0(stage_size0[0]),
-    .out_size1(stage_size1[0])
+    .out_key_valid(node_key_valid[0]),
+    .out_token_valid(node_token_valid[0]),
+    .out_node(node[0]),
+    .out_nibble0(nibble0[0]),
+    .out_nibble1(nibble1[0]),
+    .out_size0(size0[0]),
+    .out_size1(size1[0])
   );
 
   lairg_tree_level #(
@@ -203,24 +199,24 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_key_valid(stage_key_valid[1]),
-    .in_token_valid(stage_token_valid[1]),
-    .in_slot(stage_slot[0]),
-    .in_node(stage_node[0]),
-    .in_nibble0(stage_nibble0[0]),
-    .in_nibble1(stage_nibble1[0]),
-    .in_size0(stage_size0[0]),
-    .in_size1(stage_size1[0]),
+    .in_key_valid(node_key_valid[0]),
+    .in_token_valid(node_token_valid[0]),
+    .in_slot(slot[0]),
+    .in_node(node[0]),
+    .in_nibble0(nibble0[0]),
+    .in_nibble1(nibble1[0]),
+    .in_size0(size0[0]),
+    .in_size1(size1[0]),
     .node_hold(node_hold),
     .node_written(level_written[1]),
-    .out_key_valid(stage_key_valid[2]),
-    .out_token_valid(stage_token_valid[2]),
-    .out_slot(stage_slot[1]),
-    .out_node(stage_node[1]),
-    .out_nibble0(stage_nibble0[1]),
-    .out_nibble1(stage_nibble1[1]),
-    .out_size0(stage_size0[1]),
-    .out_size1(stage_size1[1])
+    .out_key_valid(node_key_valid[1]),
+    .out_token_valid(node_token_valid[1]),
+    .out_slot(slot[1]),
+    .out_node(node[1]),
+    .out_nibble0(nibble0[1]),
+    .out_nibble1(nibble1[1]),
+    .out_size0(size0[1]),
+    .out_size1(size1[1])
   );
 
   lairg_tree_level #(
@@ -229,24 +225,24 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_key_valid(stage_key_valid[2]),
-    .in_token_valid(stage_token_valid[2]),
-    .in_slot(stage_slot[1]),
-    .in_node(stage_node[1]),
-    .in_nibble0(stage_nibble0[1]),
-    .in_nibble1(stage_nibble1[1]),
-    .in_size0(stage_size0[1]),
-    .in_size1(stage_size1[1]),
+    .in_key_valid(node_key_valid[1]),
+    .in_token_valid(node_token_valid[1]),
+    .in_slot(slot[1]),
+    .in_node(node[1]),
+    .in_nibble0(nibble0[1]),
+    .in_nibble1(nibble1[1]),
+    .in_size0(size0[1]),
+    .in_size1(size1[1]),
     .node_hold(node_hold),
     .node_written(level_written[2]),
-    .out_key_valid(stage_key_valid[3]),
-    .out_token_valid(stage_token_valid[3]),
-    .out_slot(stage_slot[2]),
-    .out_node(stage_node[2]),
-    .out_nibble0(stage_nibble0[2]),
-    .out_nibble1(stage_nibble1[2]),
-    .out_size0(stage_size0[2]),
-    .out_size1(stage_size1[2])
+    .out_key_valid(node_key_valid[2]),
+    .out_token_valid(node_token_valid[2]),
+    .out_slot(slot[2]),
+    .out_node(node[2]),
+    .out_nibble0(nibble0[2]),
+    .out_nibble1(nibble1[2]),
+    .out_size0(size0[2]),
+    .out_size1(size1[2])
   );
 
   lairg_tree_level #(
@@ -255,24 +251,24 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_key_valid(stage_key_valid[3]),
-    .in_token_valid(stage_token_valid[3]),
-    .in_slot(stage_slot[2]),
-    .in_node(stage_node[2]),
-    .in_nibble0(stage_nibble0[2]),
-    .in_nibble1(stage_nibble1[2]),
-    .in_size0(stage_size0[2]),
-    .in_size1(stage_size1[2]),
+    .in_key_valid(node_key_valid[2]),
+    .in_token_valid(node_token_valid[2]),
+    .in_slot(slot[2]),
+    .in_node(node[2]),
+    .in_nibble0(nibble0[2]),
+    .in_nibble1(nibble1[2]),
+    .in_size0(size0[2]),
+    .in_size1(size1[2]),
     .node_hold(node_hold),
     .node_written(level_written[3]),
-    .out_key_valid(stage_key_valid[4]),
-    .out_token_valid(stage_token_valid[4]),
-    .out_slot(stage_slot[3]),
-    .out_node(stage_node[3]),
-    .out_nibble0(stage_nibble0[3]),
-    .out_nibble1(stage_nibble1[3]),
-    .out_size0(stage_size0[3]),
-    .out_size1(stage_size1[3])
+    .out_key_valid(node_key_valid[3]),
+    .out_token_valid(node_token_valid[3]),
+    .out_slot(slot[3]),
+    .out_node(node[3]),
+    .out_nibble0(nibble0[3]),
+    .out_nibble1(nibble1[3]),
+    .out_size0(size0[3]),
+    .out_size1(size1[3])
   );
 
   lairg_tree_level #(
@@ -281,24 +277,24 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_key_valid(stage_key_valid[4]),
-    .in_token_valid(stage_token_valid[4]),
-    .in_slot(stage_slot[3]),
-    .in_node(stage_node[3]),
-    .in_nibble0(stage_nibble0[3]),
-    .in_nibble1(stage_nibble1[3]),
-    .in_size0(stage_size0[3]),
-    .in_size1(stage_size1[3]),
+    .in_key_valid(node_key_valid[3]),
+    .in_token_valid(node_token_valid[3]),
+    .in_slot(slot[3]),
+    .in_node(node[3]),
+    .in_nibble0(nibble0[3]),
+    .in_nibble1(nibble1[3]),
+    .in_size0(size0[3]),
+    .in_size1(size1[3]),
     .node_hold(node_hold),
     .node_written(level_written[4]),
-    .out_key_valid(stage_key_valid[5]),
-    .out_token_valid(stage_token_valid[5]),
-    .out_slot(stage_slot[4]),
-    .out_node(stage_node[4]),
-    .out_nibble0(stage_nibble0[4]),
-    .out_nibble1(stage_nibble1[4]),
-    .out_size0(stage_size0[4]),
-    .out_size1(stage_size1[4])
+    .out_key_valid(node_key_valid[4]),
+    .out_token_valid(node_token_valid[4]),
+    .out_slot(slot[4]),
+    .out_node(node[4]),
+    .out_nibble0(nibble0[4]),
+    .out_nibble1(nibble1[4]),
+    .out_size0(size0[4]),
+    .out_size1(size1[4])
   );
 
   lairg_tree_level #(
@@ -307,24 +303,24 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_key_valid(stage_key_valid[5]),
-    .in_token_valid(stage_token_valid[5]),
-    .in_slot(stage_slot[4]),
-    .in_node(stage_node[4]),
-    .in_nibble0(stage_nibble0[4]),
-    .in_nibble1(stage_nibble1[4]),
-    .in_size0(stage_size0[4]),
-    .in_size1(stage_size1[4]),
+    .in_key_valid(node_key_valid[4]),
+    .in_token_valid(node_token_valid[4]),
+    .in_slot(slot[4]),
+    .in_node(node[4]),
+    .in_nibble0(nibble0[4]),
+    .in_nibble1(nibble1[4]),
+    .in_size0(size0[4]),
+    .in_size1(size1[4]),
     .node_hold(node_hold),
     .node_written(level_written[5]),
-    .out_key_valid(stage_key_valid[6]),
-    .out_token_valid(stage_token_valid[6]),
-    .out_slot(stage_slot[5]),
-    .out_node(stage_node[5]),
-    .out_nibble0(stage_nibble0[5]),
-    .out_nibble1(stage_nibble1[5]),
-    .out_size0(stage_size0[5]),
-    .out_size1(stage_size1[5])
+    .out_key_valid(node_key_valid[5]),
+    .out_token_valid(node_token_valid[5]),
+    .out_slot(slot[5]),
+    .out_node(node[5]),
+    .out_nibble0(nibble0[5]),
+    .out_nibble1(nibble1[5]),
+    .out_size0(size0[5]),
+    .out_size1(size1[5])
   );
 
   lairg_tree_level #(
@@ -333,43 +329,42 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .in_key_valid(stage_key_valid[6]),
-    .in_token_valid(stage_token_valid[6]),
-    .in_slot(stage_slot[5]),
-    .in_node(stage_node[5]),
-    .in_nibble0(stage_nibble0[5]),
-    .in_nibble1(stage_nibble1[5]),
-    .in_size0(stage_size0[5]),
-    .in_size1(stage_size1[5]),
+    .in_key_valid(node_key_valid[5]),
+    .in_token_valid(node_token_valid[5]),
+    .in_slot(slot[5]),
+    .in_node(node[5]),
+    .in_nibble0(nibble0[5]),
+    .in_nibble1(nibble1[5]),
+    .in_size0(size0[5]),
+    .in_size1(size1[5]),
     .node_hold(node_hold),
     .node_written(level_written[6]),
-    .out_key_valid(scan_key_valid),
-    .out_token_valid(scan_token_valid),
-    .out_slot(stage_slot[6]),
-    .out_node(stage_node[6]),
-    .out_nibble0(last_nibble0),
-    .out_nibble1(last_nibble1),
-    .out_size0(last_size0),
-    .out_size1(last_size1)
+    .out_key_valid(node_key_valid[6]),
+    .out_token_valid(node_token_valid[6]),
+    .out_slot(slot[6]),
+    .out_node(node[6]),
+    .out_nibble0(nibble0[6]),
+    .out_nibble1(nibble1[6]),
+    .out_size0(size0[6]),
+    .out_size1(size1[6])
   );
 
   // rule scan
-  assign leaf = node_expand(stage_node[LEVELS]);
-  assign scan_slot = stage_slot[LEVELS];
+  assign leaf = node_expand(node[LEVELS]);
 
   lairg_rule_scanner u_scanner (
     .clk(clk),
     .rst(reset),
     .scan_en(scan_en),
-    .in_valid(scan_key_valid),
+    .in_valid(node_key_valid[LEVELS]),
     .leaf(leaf),
-    .src(scan_slot[SOURCE_LSB +: ADDRESS_WIDTH]),
-    .dst(scan_slot[DESTINATION_LSB +: ADDRESS_WIDTH]),
-    .sport(scan_slot[SOURCE_PORT_LSB +: PORT_WIDTH]),
-    .dport(scan_slot[DESTINATION_PORT_LSB +: PORT_WIDTH]),
-    .proto(scan_slot[PROTOCOL_LSB +: PROTOCOL_WIDTH]),
-    .token_valid(scan_token_valid & (scan_slot[TOKEN_TABLE_LSB +: TABLE_WIDTH] == TABLE_RULE)),
-    .token_slot(scan_slot[TOKEN_INDEX_LSB +: SLOT_INDEX_WIDTH]),
+    .src(slot[LEVELS][SOURCE_LSB +: ADDRESS_WIDTH]),
+    .dst(slot[LEVELS][DESTINATION_LSB +: ADDRESS_WIDTH]),
+    .sport(slot[LEVELS][SOURCE_PORT_LSB +: PORT_WIDTH]),
+    .dport(slot[LEVELS][DESTINATION_PORT_LSB +: PORT_WIDTH]),
+    .proto(slot[LEVELS][PROTOCOL_LSB +: PROTOCOL_WIDTH]),
+    .token_valid(node_token_valid[LEVELS] & (slot[LEVELS][TOKEN_TABLE_LSB +: TABLE_WIDTH] == TABLE_RULE)),
+    .token_slot(slot[LEVELS][TOKEN_INDEX_LSB +: SLOT_INDEX_WIDTH]),
     .rule_hold(rule_hold),
     .rule_written(rule_written),
     .out_valid(scan_valid),
@@ -382,9 +377,9 @@ module lairg_spd
     .clk(clk),
     .reset(reset),
     .scan_en(scan_en),
-    .carry_key_valid(scan_key_valid),
-    .carry_token_valid(scan_token_valid),
-    .carry_data(scan_slot[CARRY_LSB +: CARRY_WIDTH]),
+    .carry_key_valid(node_key_valid[LEVELS]),
+    .carry_token_valid(node_token_valid[LEVELS]),
+    .carry_data(slot[LEVELS][CARRY_LSB +: CARRY_WIDTH]),
     .scan_valid(scan_valid),
     .scan_hit(scan_hit),
     .scan_index(scan_index),
