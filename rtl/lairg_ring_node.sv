@@ -33,7 +33,7 @@ module lairg_ring_node (
     end else begin
       forward_open <= forward_open | (ring_in_valid & ring_in_sop);
       input_valid <= ring_in_valid & (ring_in_sop | forward_open);
-      input_sop <= ring_in_sop;
+      input_sop <= ring_in_valid & ring_in_sop;
     end
   end
 

@@ -1,50 +1,53 @@
-module lairg_write_assembler (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         ring_rst_seen,
-  input  logic         word_toggle,
-  input  logic         word_sop,
-  input  logic [31:0]  word_data,
-  output logic         token_request,
-  output logic [3:0]   token_table,
-  output logic [10:0]  token_index,
-  input  logic         token_grant,
-  output logic [63:0]  node_hold,
-  output logic [383:0] rule_hold,
-  output logic [38:0]  policy_hold,
-  input  logic         node_written,
-  input  logic         rule_written,
-  input  logic         policy_written
+module lairg_write_assembler
+  import lairg_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst,
+  input  logic                    ring_rst_seen,
+  input  logic                    word_toggle,
+  input  logic                    word_sop,
+  input  logic [31:0]             word_data,
+  output logic                    token_request,
+  output logic [TABLE_WIDTH-1:0]  token_table,
+  output logic [INDEX_WIDTH-1:0]  token_index,
+  input  logic                    token_grant,
+  output logic [NODE_WIDTH-1:0]   node_hold,
+  output logic [RULE_WIDTH-1:0]   rule_hold,
+  output logic [POLICY_WIDTH-1:0] policy_hold,
+  input  logic                    node_written,
+  input  logic                    rule_written,
+  input  logic                    policy_written
 );
 
-  localparam logic [3:0] TABLE_LEVEL_6 = 4'd6;
-  localparam logic [3:0] TABLE_RULE = 4'd7;
-  localparam logic [3:0] TABLE_POLICY = 4'd8;
+  localparam logic [TABLE_WIDTH-1:0] TABLE_LAST_LEVEL = TABLE_WIDTH'(LEVELS);
 
-  logic               toggle_synced;
-  logic               toggle_seen;
-  logic               capture;
-  logic               captured_valid;
-  logic               captured_sop;
-  logic [31:0]        captured_data;
-  logic               accept;
-  logic               header;
-  logic [3:0]         header_table;
-  logic               data_word;
-  logic               frame_open;
-  logic [3:0]         frame_table;
-  logic [10:0]        frame_index;
-  logic [3:0]         word_count;
-  logic [3:0]         last_word;
-  logic               complete;
-  logic [10:0][31:0]  assembly;
-  logic               node_load;
-  logic               rule_load;
-  logic               policy_load;
-  logic [356:0]       rule_fields;
-  logic               node_busy;
-  logic               rule_busy;
-  logic               policy_busy;
+  // a rule keeps parts a and b and the low 101 bits of part c
+  localparam int RULE_STORED = 357;
+  localparam int BUFFER_WORDS = 11;
+
+  logic                          toggle_synced;
+  logic                          toggle_seen;
+  logic                          capture;
+  logic                          captured_valid;
+  logic                          captured_sop;
+  logic [31:0]                   captured_data;
+  logic                          header;
+  logic [TABLE_WIDTH-1:0]        header_table;
+  logic                          data_word;
+  logic                          frame_open;
+  logic [TABLE_WIDTH-1:0]        frame_table;
+  logic [INDEX_WIDTH-1:0]        frame_index;
+  logic [3:0]                    word_count;
+  logic [3:0]                    last_word;
+  logic                          complete;
+  logic [BUFFER_WORDS-1:0][31:0] assembly;
+  logic                          node_load;
+  logic                          rule_load;
+  logic                          policy_load;
+  logic [RULE_STORED-1:0]        rule_stored;
+  logic                          node_busy;
+  logic                          rule_busy;
+  logic                          policy_busy;
 
   // request toggle from the ring
   lairg_sync #(
@@ -80,10 +83,9 @@ module lairg_write_assembler (
   end
 
   // frame decode
-  assign accept = captured_valid & ~ring_rst_seen;
-  assign header = accept & captured_sop;
+  assign header = captured_valid & captured_sop;
   assign header_table = captured_data[23:20];
-  assign data_word = accept & ~captured_sop & frame_open;
+  assign data_word = captured_valid & ~captured_sop & frame_open;
   assign last_word = (frame_table == TABLE_RULE) ? 4'd11 : 4'd1;
   assign complete = data_word & (word_count == last_word);
 
@@ -100,7 +102,7 @@ module lairg_write_assembler (
   always_ff @(posedge clk) begin
     if (header) begin
       frame_table <= header_table;
-      frame_index <= captured_data[10:0];
+      frame_index <= captured_data[INDEX_WIDTH-1:0];
     end
   end
 
@@ -114,7 +116,7 @@ module lairg_write_assembler (
 
   // assembly buffer, low word first
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 11; i++) begin
+    for (int i = 0; i < BUFFER_WORDS; i++) begin
       if (data_word && word_count == 4'(i)) begin
         assembly[i] <= captured_data;
       end
@@ -122,7 +124,7 @@ module lairg_write_assembler (
   end
 
   // holding registers, loaded with the last data word
-  assign node_load = complete & (frame_table <= TABLE_LEVEL_6);
+  assign node_load = complete & (frame_table <= TABLE_LAST_LEVEL);
   assign rule_load = complete & (frame_table == TABLE_RULE);
   assign policy_load = complete & (frame_table == TABLE_POLICY);
 
@@ -134,20 +136,20 @@ module lairg_write_assembler (
 
   always_ff @(posedge clk) begin
     if (rule_load) begin
-      rule_fields <= {captured_data[4:0], assembly};
+      rule_stored <= {captured_data[RULE_STORED-32*BUFFER_WORDS-1:0], assembly};
     end
   end
 
-  // part c bits 127:101 are stored as zero
-  assign rule_hold = {27'd0, rule_fields};
+  assign rule_hold = {(RULE_WIDTH - RULE_STORED)'(0), rule_stored};
 
   always_ff @(posedge clk) begin
     if (policy_load) begin
-      policy_hold <= {captured_data[6:0], assembly[0]};
+      policy_hold <= {captured_data[POLICY_WIDTH-33:0], assembly[0]};
     end
   end
 
-  // write token, one entry at a time since entries complete at least three ring words apart
+  // one token register is enough, because entries complete at least three ring words apart
+  // and a token waits at most two cycles for its slot
   always_ff @(posedge clk) begin
     if (rst) begin
       token_request <= 1'b0;
@@ -179,7 +181,7 @@ module lairg_write_assembler (
   end
 
   // invariants of the write path
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst) begin
       assert (!(node_load && node_busy));
       assert (!(rule_load && rule_busy));
