@@ -22,6 +22,7 @@ module lairg_ring_node (
   logic        frame_open;
   logic        node_match;
   logic        header_for_node;
+  logic        data_for_node;
   logic        hand_over;
 
   // input register, silent after a reset until a header arrives
@@ -58,7 +59,8 @@ module lairg_ring_node (
     end
   end
 
-  assign hand_over = ~ring_rst & ~core_rst_seen & (header_for_node | (input_valid & ~input_sop & frame_open));
+  assign data_for_node = input_valid & ~input_sop & frame_open;
+  assign hand_over = ~ring_rst & ~core_rst_seen & (header_for_node | data_for_node);
 
   // held word and request toggle
   always_ff @(posedge ring_clk) begin
