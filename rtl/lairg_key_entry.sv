@@ -14,8 +14,7 @@ module lairg_key_entry
   output logic                        token_grant,
   output logic                        slot_key_valid,
   output logic                        slot_token_valid,
-  output logic [SLOT_WIDTH-1:0]       slot,
-  output logic [INSTANCES-1:0]        instance_select
+  output logic [SLOT_WIDTH-1:0]       slot
 );
 
   logic                      in_reset;
@@ -25,8 +24,6 @@ module lairg_key_entry
   logic                      ready_next;
   logic [TOKEN_WIDTH-1:0]    carry_next;
   logic [SLOT_WIDTH-1:0]     slot_next;
-  logic [INSTANCE_WIDTH-1:0] instance_next;
-  logic [INSTANCES-1:0]      select_next;
   logic                      slot_clk;
 
   // slot choice, a token first whenever the next edge is free
@@ -60,16 +57,7 @@ module lairg_key_entry
   assign carry_next = token_grant ? {token_table, token_index} : key_data[CARRY_LSB +: TOKEN_WIDTH];
   assign slot_next = {key_data[SLOT_WIDTH-1:CARRY_LSB+TOKEN_WIDTH], carry_next, key_data[CARRY_LSB-1:0]};
 
-  // the instance also selects the root entry that a root token writes
-  assign instance_next = carry_next[INSTANCE_WIDTH-1:0];
-
-  always_comb begin
-    for (int entry = 0; entry < INSTANCES; entry++) begin
-      select_next[entry] = instance_next == INSTANCE_WIDTH'(entry);
-    end
-  end
-
-  // key register, loaded only when a slot is taken
+  // key register, loaded only when a slot is taken, with at most the token choice in front of it
   lairg_clock_gate u_slot_gate (
     .clk(clk),
     .enable(slot_taken),
@@ -79,7 +67,6 @@ module lairg_key_entry
 
   always_ff @(posedge slot_clk) begin
     slot <= slot_next;
-    instance_select <= select_next;
   end
 
   // slot rules

@@ -8,7 +8,6 @@ module lairg_root_stage
   input  logic                   in_token_valid,
   input  logic [CUT_WIDTH-1:0]   in_key,
   input  logic [TABLE_WIDTH-1:0] in_token_table,
-  input  logic [INSTANCES-1:0]   instance_select,
   input  logic [NODE_WIDTH-1:0]  node_hold,
   output logic                   node_written,
   output logic                   out_key_valid,
@@ -20,10 +19,21 @@ module lairg_root_stage
   output logic [4:0]             out_size1
 );
 
+  logic [INSTANCE_WIDTH-1:0]            instance_field;
+  logic [INSTANCES-1:0]                 instance_select;
   logic                                 root_write;
   logic [INSTANCES-1:0][NODE_BITS-1:0]  masked;
   logic [NODE_BITS-1:0]                 selected;
   logic                                 node_clk;
+
+  // the instance of a key, or the entry of a root token
+  assign instance_field = in_key[INSTANCE_LSB +: INSTANCE_WIDTH];
+
+  always_comb begin
+    for (int entry = 0; entry < INSTANCES; entry++) begin
+      instance_select[entry] = instance_field == INSTANCE_WIDTH'(entry);
+    end
+  end
 
   // root write at edge 1 of the token
   assign root_write = in_token_valid & (in_token_table == TABLE_ROOT);
@@ -85,7 +95,6 @@ module lairg_root_stage
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!(in_key_valid && in_token_valid));
-      assert (!in_key_valid || ((instance_select != '0) && ((instance_select & (instance_select - 1'b1)) == '0)));
     end
   end
 

@@ -53,7 +53,6 @@ module lairg_spd
   logic                          rule_written;
   logic                          policy_written;
   logic [LEVELS:0]               level_written;
-  logic [INSTANCES-1:0]          instance_select;
   logic                          scan_valid;
   logic                          scan_hit;
   logic [POLICY_INDEX_WIDTH-1:0] scan_index;
@@ -168,8 +167,7 @@ module lairg_spd
     .token_grant(token_grant),
     .slot_key_valid(entry_key_valid),
     .slot_token_valid(entry_token_valid),
-    .slot(slot[0]),
-    .instance_select(instance_select)
+    .slot(slot[0])
   );
 
   // tree walk
@@ -181,7 +179,6 @@ module lairg_spd
     .in_token_valid(entry_token_valid),
     .in_key(slot[0][CUT_WIDTH-1:0]),
     .in_token_table(slot[0][TOKEN_TABLE_LSB +: TABLE_WIDTH]),
-    .instance_select(instance_select),
     .node_hold(node_hold),
     .node_written(level_written[0]),
     .out_key_valid(node_key_valid[0]),
