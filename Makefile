@@ -1,0 +1,88 @@
+DESIGN := lairg_spd
+DESIGN_JSON ?= design.json
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+
+BUILD_DIR := build/$(DESIGN)
+PLATFORM_DIR := build/platform/asap7
+STAMP_DIR := $(BUILD_DIR)/stamps
+LOG_DIR := $(BUILD_DIR)/logs
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+
+export BUILD_DIR PLATFORM_DIR DESIGN_JSON THREADS FLOW_HOME SDC_FUNC SDC_SHIFT
+
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+KIT_LISTING = $(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%s %p\n' | sort | sha256sum | cut -c1-16)
+YOSYS_VERSION = $(shell yosys -V | tr -c 'a-zA-Z0-9.+\n' _)
+OPENROAD_VERSION = $(shell openroad -version | tr -c 'a-zA-Z0-9.+\n' _)
+
+OPENROAD = openroad -no_splash -threads $(THREADS) -exit
+
+.DELETE_ON_ERROR:
+.PHONY: all release synth floorplan pdn global-place place ci-flow check-floorplan clean FORCE
+
+all: place
+
+release: $(PLATFORM_DIR)/release.txt
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+global-place: $(BUILD_DIR)/4_1_global.odb
+place: $(BUILD_DIR)/4_place.odb
+
+# the flow as far as global placement, with the floorplan check
+ci-flow: $(BUILD_DIR)/4_1_global.odb
+	CHECK_DB=$(BUILD_DIR)/4_1_global.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	CHECK_DB=$(BUILD_DIR)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# a stage is redone when the hash of its inputs changes, whatever the file dates say
+$(STAMP_DIR)/release: FORCE
+	@flow/stamp.sh $@ flow/setup_release.sh "kit=$(KIT_LISTING)"
+
+$(PLATFORM_DIR)/release.txt: $(STAMP_DIR)/release
+	@mkdir -p $(LOG_DIR)
+	flow/setup_release.sh $(PLATFORM_DIR) > $(LOG_DIR)/0_release.log 2>&1
+	cp $< $@
+
+$(STAMP_DIR)/synth: FORCE $(PLATFORM_DIR)/release.txt
+	@flow/stamp.sh $@ flow/synth.tcl $(DESIGN_JSON) $(RTL_FILES) $(PLATFORM_DIR)/release.txt "yosys=$(YOSYS_VERSION)"
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
+	@mkdir -p $(LOG_DIR)
+	yosys -c flow/synth.tcl > $(LOG_DIR)/1_synth.log 2>&1 || { tail -30 $(LOG_DIR)/1_synth.log; exit 1; }
+
+$(STAMP_DIR)/floorplan: FORCE $(BUILD_DIR)/1_synth.v
+	@flow/stamp.sh $@ flow/floorplan.tcl flow/libraries.tcl $(BUILD_DIR)/1_synth.v "openroad=$(OPENROAD_VERSION)"
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/floorplan.tcl > $(LOG_DIR)/2_floorplan.log 2>&1 || { tail -30 $(LOG_DIR)/2_floorplan.log; exit 1; }
+
+$(STAMP_DIR)/pdn: FORCE $(BUILD_DIR)/2_floorplan.odb
+	@flow/stamp.sh $@ flow/pdn.tcl flow/libraries.tcl $(BUILD_DIR)/2_floorplan.odb
+
+$(BUILD_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/pdn.tcl > $(LOG_DIR)/3_pdn.log 2>&1 || { tail -30 $(LOG_DIR)/3_pdn.log; exit 1; }
+
+$(STAMP_DIR)/global: FORCE $(BUILD_DIR)/3_pdn.odb
+	@flow/stamp.sh $@ flow/global_place.tcl flow/scan_replace.tcl flow/libraries.tcl $(BUILD_DIR)/3_pdn.odb $(SDC_FUNC) $(SDC_SHIFT)
+
+$(BUILD_DIR)/4_1_global.odb: $(STAMP_DIR)/global
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/global_place.tcl > $(LOG_DIR)/4_1_global.log 2>&1 || { tail -30 $(LOG_DIR)/4_1_global.log; exit 1; }
+
+$(STAMP_DIR)/place: FORCE $(BUILD_DIR)/4_1_global.odb
+	@flow/stamp.sh $@ flow/place.tcl flow/libraries.tcl $(BUILD_DIR)/4_1_global.odb $(SDC_FUNC)
+
+$(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/4_place.log 2>&1 || { tail -30 $(LOG_DIR)/4_place.log; exit 1; }
+
+clean:
+	rm -rf $(BUILD_DIR) $(PLATFORM_DIR)
+
+FORCE:
