@@ -29,12 +29,23 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lairg_spd_tb",
-    "files": ["tb/lairg_spd_model.sv", "tb/lairg_spd_tb.sv"],
+    "files": ["tb/lairg_spd_model.sv", "tb/lairg_spd_stimulus.sv", "tb/lairg_spd_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload",
+                 "+test=gaps +seed=2",
+                 "+test=writes +seed=3",
+                 "+test=directed +seed=4",
+                 "+test=core_reset +seed=5",
+                 "+test=ring_reset +seed=6",
+                 "+test=both_reset +seed=7",
+                 "+test=mixed_reset +seed=8",
+                 "+test=writes +seed=9",
+                 "+test=gaps +seed=10",
+                 "+test=mixed_reset +seed=11",
+                 "+test=directed +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/lairg_spd_model.sv",
