@@ -102,7 +102,7 @@ dict for {level inst} $tree_banks {
     }
 }
 
-# rule columns: one pair for each part, pins facing a shared channel
+# rule columns: one pair for each part, pins facing the channel between them
 # lanes 0 and 1 take the south row, lanes 2 and 3 the north row, the even lane in the west column
 set rule_width 16.72
 set rule_height 84.0
