@@ -1,25 +1,27 @@
-module lairg_rule_scanner (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
-  input  logic         in_valid,
+module lairg_rule_scanner
+  import lairg_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          scan_en,
+  input  logic                          in_valid,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [63:0]  leaf,
+  input  logic [NODE_WIDTH-1:0]         leaf,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [127:0] src,
-  input  logic [127:0] dst,
-  input  logic [15:0]  sport,
-  input  logic [15:0]  dport,
-  input  logic [7:0]   proto,
-  input  logic         token_valid,
-  input  logic [9:0]   token_slot,
+  input  logic [ADDRESS_WIDTH-1:0]      src,
+  input  logic [ADDRESS_WIDTH-1:0]      dst,
+  input  logic [PORT_WIDTH-1:0]         sport,
+  input  logic [PORT_WIDTH-1:0]         dport,
+  input  logic [PROTOCOL_WIDTH-1:0]     proto,
+  input  logic                          token_valid,
+  input  logic [SLOT_INDEX_WIDTH-1:0]   token_slot,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [383:0] rule_hold,
+  input  logic [RULE_WIDTH-1:0]         rule_hold,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic         rule_written,
-  output logic         out_valid,
-  output logic         hit,
-  output logic [10:0]  policy_index
+  output logic                          rule_written,
+  output logic                          out_valid,
+  output logic                          hit,
+  output logic [POLICY_INDEX_WIDTH-1:0] policy_index
 );
 
   // a signal named *_n is valid in cycle n of its lookup
@@ -57,7 +59,7 @@ module lairg_rule_scanner (
   logic [3:0][10:0]  lane_index;
 
   // a count of 9 to 15 is taken as 8, and an inner node names no rule
-  assign rule_count = leaf[63] ? (leaf[3] ? 4'd8 : {1'b0, leaf[2:0]}) : 4'd0;
+  assign rule_count = leaf[NODE_LEAF] ? (leaf[3] ? 4'd8 : {1'b0, leaf[2:0]}) : 4'd0;
 
   for (genvar rule = 0; rule < 8; rule++) begin : g_rule
     assign rule_enable_next[rule] = rule_count > 4'(rule);
