@@ -281,14 +281,14 @@ package lairg_spd_stimulus_pkg;
 
     function bit [63:0] build_leaf(key_t key, bit [299:0] mask);
       int kind = $urandom_range(99);
-      int count = (kind < 5) ? 0 : (kind < 45) ? 1 + $urandom_range(3) : (kind < 95) ? 5 + $urandom_range(3) : 9 + $urandom_range(6);
+      int count = (kind < 5) ? 0 : (kind < 55) ? 1 + $urandom_range(3) : (kind < 95) ? 5 + $urandom_range(3) : 9 + $urandom_range(6);
       int effective = (count > 8) ? 8 : count;
       int words [2];
 
       words[0] = $urandom_range(255);
       words[1] = $urandom_range(255);
       for (int i = 0; i < (effective + 3) / 4; i++) begin
-        if (word_next < word_limit && (words_built.size() < 2 || chance(75))) begin
+        if (word_next < word_limit && (words_built.size() < 2 || chance(90))) begin
           words[i] = (word_start + word_next) % 256;
           word_next++;
           words_built.push_back(words[i]);

@@ -504,7 +504,7 @@ module lairg_spd_tb;
   // tests
 
   task automatic run_workload();
-    load_tables('{0, 1, 2, 3}, 28, 20, 0, 10);
+    load_tables('{0, 1, 2, 3}, 12, 64, 0, 10);
     key_instances = '{0, 1, 2, 3};
     hit_percent = 80;
     repeat (40) frames.push_back(stim.foreign_frame());
@@ -524,7 +524,7 @@ module lairg_spd_tb;
   endtask
 
   task automatic run_gaps();
-    load_tables('{0, 1, 2, 3, 4, 5}, 24, 16, 0, 10);
+    load_tables('{0, 1, 2, 3, 4, 5}, 12, 48, 0, 10);
     key_instances = '{0, 1, 2, 3, 4, 5};
     gaps = 1;
     fickle = 1;
@@ -543,7 +543,7 @@ module lairg_spd_tb;
   endtask
 
   task automatic run_writes();
-    load_tables('{0, 1, 2, 3, 4, 5}, 24, 16, 0, 0);
+    load_tables('{0, 1, 2, 3, 4, 5}, 12, 48, 0, 0);
     key_instances = '{0, 1, 2, 3, 4, 5};
     auto_left = -1;
     keys_on = 1;
@@ -584,7 +584,7 @@ module lairg_spd_tb;
   task automatic run_resets(string kind);
     int offsets [$];
 
-    load_tables('{0, 1, 2, 3}, 20, 12, 1, 10);
+    load_tables('{0, 1, 2, 3}, 10, 32, 1, 10);
     key_instances = '{0, 1, 2, 3, 14, 15};
     auto_left = -1;
     keys_on = 1;
@@ -806,6 +806,59 @@ module lairg_spd_tb;
     wait_keys_done();
   endtask
 
+  // every nibble index through both cut selectors of every stage, at widths 4 to 7
+  function automatic bit [63:0] scan_node(int scan);
+    int index = scan % 128;
+    int width = 4 + scan % 4;
+    if (scan < 128) return stim.inner_node(index, width, 0, 0, 0);
+    return stim.inner_node(127, width, index, width, 0);
+  endfunction
+
+  task automatic scan_keys(key_t key, int scan, bit selected, string label);
+    int index = scan % 128;
+    for (int trial = 0; trial < 2; trial++) begin
+      if (index < 72 || (index < 74 && !selected)) key[4 * index +: 4] = ~key[4 * index +: 4];
+      expect_case(key, 100 + ((index <= 74) ? int'(key[4 * index +: 4]) : 0), 1, $sformatf("%s cut of nibble %0d", label, index));
+    end
+  endtask
+
+  task automatic run_cuts();
+    key_t key;
+
+    stim.instances = '{12};
+    for (int i = 0; i < 16; i++) begin
+      frames.push_back(stim.entry_frame(TABLE_POLICY, 100 + i, {345'h0, stim.random_policy()}));
+      frames.push_back(stim.entry_frame(TABLE_RULE, (200 + i) * 4, stim.match_all_rule(100 + i)));
+      frames.push_back(stim.entry_frame(1, i, {320'h0, stim.leaf_node(1, 200 + i, 0, 0)}));
+    end
+    keys_on = 1;
+
+    // root cuts, sixteen roots at a time
+    for (int round = 0; round < 16; round++) begin
+      for (int root = 0; root < 16; root++) frames.push_back(stim.entry_frame(0, root, {320'h0, scan_node(round * 16 + root)}));
+      wait_ring_idle();
+      for (int root = 0; root < 16; root++) scan_keys(key_for(root), round * 16 + root, 0, "root");
+      wait_keys_done();
+    end
+
+    // cuts of level m nodes: bank m holds 256 scan nodes below a selector on the protocol nibbles
+    for (int level = 1; level < LEVELS; level++) begin
+      bit [63:0] selector = stim.inner_node(72, 4, 73, 4, 0);
+      for (int i = 0; i < 16; i++) frames.push_back(stim.entry_frame(level + 1, i, {320'h0, stim.leaf_node(1, 200 + i, 0, 0)}));
+      for (int scan = 0; scan < 256; scan++) frames.push_back(stim.entry_frame(level, scan, {320'h0, scan_node(scan)}));
+      if (level > 1) frames.push_back(stim.entry_frame(level - 1, 0, {320'h0, selector}));
+      for (int chain = level - 2; chain >= 1; chain--) frames.push_back(stim.entry_frame(chain, 0, {320'h0, stim.inner_node(0, 0, 0, 0, 0)}));
+      frames.push_back(stim.entry_frame(0, 12, {320'h0, (level == 1) ? selector : stim.inner_node(0, 0, 0, 0, 0)}));
+      wait_ring_idle();
+      for (int scan = 0; scan < 256; scan++) begin
+        key = key_for(12);
+        key[295:288] = {4'(scan), 4'(scan >> 4)};
+        scan_keys(key, scan, 1, $sformatf("level %0d", level));
+      end
+      wait_keys_done();
+    end
+  endtask
+
   function automatic key_t count_key(bit [127:0] source, bit [127:0] destination);
     key_t key = key_for(5);
     key[127:0] = source;
@@ -953,6 +1006,7 @@ module lairg_spd_tb;
       "gaps": run_gaps();
       "writes": run_writes();
       "directed": run_directed();
+      "cuts": run_cuts();
       "core_reset", "ring_reset", "both_reset", "mixed_reset": run_resets(test);
       default: fail($sformatf("unknown test %s", test));
     endcase
