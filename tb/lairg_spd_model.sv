@@ -156,7 +156,11 @@ package lairg_spd_model_pkg;
     function new(bit [7:0] id, real period);
       node_id = id;
       ring_period = period;
-      foreach (undefined[i]) undefined[i] = 1;
+      frame_open = 0;
+      foreach (undefined[i]) begin
+        undefined[i] = 1;
+        counts[i] = 0;
+      end
     endfunction
 
     function void write_exact(int id, entry_t value);

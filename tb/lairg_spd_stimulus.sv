@@ -7,11 +7,11 @@ package lairg_spd_stimulus_pkg;
 
   class ring_frame;
     ring_word_t words [$];
-    int id;
-    bit ours;
-    bit notify;
-    bit in_window;
-    real not_before;
+    int id = -1;
+    bit ours = 0;
+    bit notify = 0;
+    bit in_window = 0;
+    real not_before = 0.0;
 
     function ring_word_t word_at(int position);
       return words[position];
@@ -28,10 +28,10 @@ package lairg_spd_stimulus_pkg;
 
   class expected_result;
     result_t results [$];
-    bit unknown;
-    bit optional;
-    longint accept_edge;
-    key_t key;
+    bit unknown = 0;
+    bit optional = 0;
+    longint accept_edge = 0;
+    key_t key = '0;
   endclass
 
   function automatic bit chance(int percent);
@@ -96,6 +96,11 @@ package lairg_spd_stimulus_pkg;
       node_id = id;
       junk_index = 1;
       collect_keys = 1;
+      foreach (sent_written[i]) begin
+        sent_written[i] = 0;
+        base_written[i] = 0;
+        locked[i] = 0;
+      end
     endfunction
 
     // frames

@@ -516,6 +516,8 @@ module lairg_spd_tb;
     wait_keys_done();
     wait_ring_idle();
     if (measured_keys > 0) begin
+      if (last_accept - first_accept + 2 != 2 * measured_keys)
+        fail($sformatf("%0d keys offered without a pause took %0d cycles, not two a key", measured_keys, last_accept - first_accept + 2));
       $display("FIGURE cycles_per_key %0.3f", real'(last_accept - first_accept + 2) / real'(measured_keys));
       $display("FIGURE latency_cycles %0d", latency_seen);
       $display("FIGURE workload_start_ns %0.1f", window_start_ns);
@@ -950,9 +952,12 @@ module lairg_spd_tb;
     repeat (12) frame.words.push_back(data_word());
     frames.push_back(frame);
 
-    // data words after a complete entry
+    // data words after a complete entry, more than a word counter can hold
     frame = stim.entry_frame(TABLE_POLICY, 105, {345'h0, stim.random_policy()});
-    repeat (3) frame.words.push_back(data_word());
+    repeat (34) frame.words.push_back(data_word());
+    frames.push_back(frame);
+    frame = stim.entry_frame(TABLE_RULE, 201 * 4, stim.match_all_rule(101));
+    repeat (30) frame.words.push_back(data_word());
     frames.push_back(frame);
 
     // this slice's header, then another node's header and data
