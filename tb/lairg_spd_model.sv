@@ -344,6 +344,35 @@ package lairg_spd_model_pkg;
       return {text, ", miss"};
     endfunction
 
+    // entries whose newest values decide the key's result
+    function void reads(key_t key, ref int ids [$]);
+      int id = entry_id(0, int'(key[299:296]));
+      bit [63:0] node;
+
+      ids.delete();
+      if (!has_value(id)) return;
+      ids.push_back(id);
+      node = current(id);
+      for (int stage = 1; stage <= LEVELS && !node[63]; stage++) begin
+        id = entry_id(stage, int'(child_address(node, key)));
+        if (!has_value(id)) return;
+        ids.push_back(id);
+        node = current(id);
+      end
+      if (node[63]) begin
+        for (int position = 0; position < leaf_count(node); position++) begin
+          id = entry_id(TABLE_RULE, rule_slot(node, position));
+          if (!has_value(id)) return;
+          ids.push_back(id);
+          if (rule_match(current(id), key)) begin
+            ids.push_back(entry_id(TABLE_POLICY, rule_policy(current(id))));
+            return;
+          end
+        end
+      end
+      ids.push_back(entry_id(TABLE_POLICY, DEFAULT_POLICY + int'(key[299:296])));
+    endfunction
+
     // newest values only: leaf reached and first matching rule (-1 miss, -2 unwritten)
     function int first_rule(key_t key, output bit [63:0] leaf, output int leaf_stage);
       int id = entry_id(0, int'(key[299:296]));

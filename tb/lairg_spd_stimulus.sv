@@ -620,6 +620,29 @@ package lairg_spd_stimulus_pkg;
       collect_keys = 1;
     endfunction
 
+    // a key that reads each entry, for keys next to that entry's write
+    key_t key_through [int];
+
+    function void refresh_keys_through();
+      key_through.delete();
+      foreach (instances[i]) begin
+        key_t keys [$];
+        sweep(instances[i], 0, 400, keys);
+        foreach (keys[k]) begin
+          int ids [$];
+          model.reads(keys[k], ids);
+          foreach (ids[j]) key_through[ids[j]] = keys[k];
+        end
+      end
+    endfunction
+
+    function bit hot_key(int id, output key_t key);
+      if (!key_through.exists(id)) return 0;
+      key = key_through[id];
+      key[315:300] = 16'($urandom);
+      return 1;
+    endfunction
+
     // rewrites that keep every reachable entry written
 
     function bit word_ok(int word);

@@ -79,6 +79,8 @@ module lairg_spd_tb;
   bit gaps = 0;
   bit fickle = 0;
   int hit_percent = 80;
+  int hot_percent = 0;
+  int hot_id = -1;
   int auto_left = 0;
   int key_instances [$];
   key_t key_queue [$];
@@ -288,8 +290,10 @@ module lairg_spd_tb;
   endfunction
 
   function automatic key_t next_key();
+    key_t key;
     if (key_queue.size() > 0) return key_queue.pop_front();
     if (auto_left > 0) auto_left--;
+    if (hot_id >= 0 && chance(hot_percent) && stim.hot_key(hot_id, key)) return key;
     return stim.random_key(key_instances[$urandom_range(key_instances.size() - 1)], hit_percent);
   endfunction
 
@@ -447,6 +451,7 @@ module lairg_spd_tb;
       ring_words++;
       if (model.ring_word(word[32], word[31:0], edge_time, done)) begin
         pending.push_back(done);
+        hot_id = done.id;
         if (verbose) $display("entry complete at %0.3f ns: table %0d index %0d value %h%s", edge_time, done.table_code, index_of_id(done.id), done.value, done.doubtful ? " (in a rewrite window)" : "");
       end
     end
@@ -547,6 +552,8 @@ module lairg_spd_tb;
   task automatic run_writes();
     load_tables('{0, 1, 2, 3, 4, 5}, 12, 48, 0, 0);
     key_instances = '{0, 1, 2, 3, 4, 5};
+    stim.refresh_keys_through();
+    hot_percent = 60;
     auto_left = -1;
     keys_on = 1;
     idle_percent = 0;
@@ -561,6 +568,7 @@ module lairg_spd_tb;
       if (burst % 4 == 3) begin
         while (frames.size() > 4) #(RING_PERIOD);
         stim.refresh_reachable();
+        stim.refresh_keys_through();
       end
     end
     clear_bits();
@@ -588,6 +596,8 @@ module lairg_spd_tb;
 
     load_tables('{0, 1, 2, 3}, 10, 32, 1, 10);
     key_instances = '{0, 1, 2, 3, 14, 15};
+    stim.refresh_keys_through();
+    hot_percent = 40;
     auto_left = -1;
     keys_on = 1;
     idle_percent = 0;
@@ -674,6 +684,7 @@ module lairg_spd_tb;
     sweep_tables(key_instances, 10, 300);
     wait_keys_done();
     stim.refresh_reachable();
+    stim.refresh_keys_through();
   endtask
 
   // directed cases
