@@ -11,6 +11,7 @@ SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
 export BUILD_DIR PLATFORM_DIR DESIGN_JSON THREADS FLOW_HOME SDC_FUNC SDC_SHIFT
+export QT_QPA_PLATFORM = offscreen
 
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 KIT_LISTING = $(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%s %p\n' | sort | sha256sum | cut -c1-16)
@@ -20,7 +21,7 @@ OPENROAD_VERSION = $(shell openroad -version | tr -c 'a-zA-Z0-9.+\n' _)
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all release synth floorplan pdn global-place place ci-flow check-floorplan clean FORCE
+.PHONY: all ci release synth floorplan pdn global-place place ci-flow check-floorplan clean FORCE
 
 all: place
 
@@ -30,6 +31,11 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global-place: $(BUILD_DIR)/4_1_global.odb
 place: $(BUILD_DIR)/4_place.odb
+
+# checks on every landing
+ci: ci-flow
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_1_global.odb
 
 # the flow as far as global placement, with the floorplan check
 ci-flow: $(BUILD_DIR)/4_1_global.odb

@@ -35,27 +35,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# functional ports keep their budgets, so that shift leaves no path unconstrained
-
-# key port, west
-set key_inputs [get_ports {key_valid key_data[*]}]
-set_input_delay {*}$outside -max 400 $key_inputs
-set_input_delay {*}$outside -min 0 $key_inputs
-set_output_delay {*}$outside -max 450 [get_ports key_ready]
-set_output_delay {*}$outside -min 0 [get_ports key_ready]
-
-# result port, east
-set result_outputs [get_ports {result_valid result_data[*]}]
-set_output_delay {*}$outside -max 520 $result_outputs
-set_output_delay {*}$outside -min 0 $result_outputs
-
-# ring ports, north
+# functional ports
+# the tester holds the functional inputs and ignores the functional outputs while it shifts, so these ports
+# have no budget in this mode; each keeps a bound of one core cycle and no hold relation
+set functional_inputs [get_ports {key_valid key_data[*]}]
+set functional_outputs [get_ports {key_ready result_valid result_data[*]}]
 set ring_inputs [get_ports {ring_in_valid ring_in_sop ring_in_data[*] ring_node_id[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_sop ring_out_data[*]}]
-set_input_delay {*}$ring_outside -max 4500 $ring_inputs
-set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max 4500 $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set_input_delay {*}$outside 0 $functional_inputs
+set_output_delay {*}$outside 0 $functional_outputs
+set_input_delay {*}$ring_outside 0 $ring_inputs
+set_output_delay {*}$ring_outside 0 $ring_outputs
+set_max_delay 1000 -ignore_clock_latency -from [concat $functional_inputs $ring_inputs]
+set_max_delay 1000 -ignore_clock_latency -to [concat $functional_outputs $ring_outputs]
+set_false_path -hold -from [concat $functional_inputs $ring_inputs]
+set_false_path -hold -to [concat $functional_outputs $ring_outputs]
 
 # scan ports, south: chains 0 to 14 on clk, chain 15 on ring_clk
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]

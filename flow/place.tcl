@@ -64,3 +64,32 @@ puts [exec cat $report_dir/place_area.txt]
 puts [exec cat $timing_report]
 
 write_db $build_dir/4_place.odb
+
+# static drop with 2 mW on every macro, fed from bumps 50 um apart on each rail
+# the platform gives M8 and M9 no resistance, so they take the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+report_power > $report_dir/place_power.txt
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power 0.002
+    }
+}
+set_pdnsim_net_voltage -net VDD -voltage 0.63
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+set_pdnsim_source_settings -bump_dx 50 -bump_dy 50
+utl::teeStringBegin
+analyze_power_grid -net VDD -source_type BUMPS
+analyze_power_grid -net VSS -source_type BUMPS
+set channel [open $report_dir/place_ir.txt w]
+puts $channel [utl::teeStringEnd]
+close $channel
+
+# layout picture without the grid, which would hide the cells; the database is already saved
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
+save_image -area [list 0 0 [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]] \
+    -width 1000 $report_dir/place.png

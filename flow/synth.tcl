@@ -47,6 +47,10 @@ yosys read_liberty -overwrite -setattr liberty_cell -lib {*}$libs {*}$macro_libs
 yosys read_slang {*}[dict get $design files] --top $top
 yosys hierarchy -check -top $top
 
+# assertions and prints are for simulation only
+yosys chformal -remove
+yosys delete t:\$print
+
 # generic synthesis, no adder map
 yosys synth -top $top -flatten -noabc
 yosys opt -purge
