@@ -45,7 +45,7 @@
                  "+test=writes +seed=9",
                  "+test=gaps +seed=10",
                  "+test=mixed_reset +seed=11",
-                 "+test=cuts +seed=12"]
+                 "+test=scans +seed=12"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/lairg_spd_model.sv",

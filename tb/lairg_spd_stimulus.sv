@@ -143,14 +143,14 @@ package lairg_spd_stimulus_pkg;
       if (chance(50)) node = node_id ^ (8'h1 << $urandom_range(7));
       if (node == node_id) node = ~node_id;
       frame.words.push_back({2'b11, node, 24'($urandom)});
-      for (int i = 0; i < length; i++) frame.words.push_back({2'b10, 32'($urandom)});
+      for (int i = 0; i < length; i++) frame.words.push_back({2'b10, chance(25) ? node_id : 8'($urandom), 24'($urandom)});
       return frame;
     endfunction
 
     // data words of this slice's table without a header
     function ring_frame headerless_words(int count);
       ring_frame frame = new;
-      for (int i = 0; i < count; i++) frame.words.push_back({2'b10, 32'($urandom)});
+      for (int i = 0; i < count; i++) frame.words.push_back({2'b10, chance(50) ? node_id : 8'($urandom), 24'($urandom)});
       return frame;
     endfunction
 

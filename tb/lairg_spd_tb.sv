@@ -445,7 +445,7 @@ module lairg_spd_tb;
 
     ring_in_valid <= word[33];
     ring_in_sop <= word[33] ? word[32] : 1'($urandom);
-    ring_in_data <= word[33] ? word[31:0] : 32'($urandom);
+    ring_in_data <= word[33] ? word[31:0] : {chance(25) ? ring_node_id : 8'($urandom), 24'($urandom)};
     last_word = word;
     if (word[33]) begin
       ring_words++;
@@ -536,6 +536,7 @@ module lairg_spd_tb;
     gaps = 1;
     fickle = 1;
     idle_percent = 90;
+    gap_percent = 20;
     repeat (30) begin
       frames.push_back(stim.random_rewrite());
       if (chance(30)) frames.push_back(stim.foreign_frame());
@@ -715,6 +716,7 @@ module lairg_spd_tb;
     int directed_instances [$] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11};
 
     stim.instances = directed_instances;
+    gap_percent = 10;
     frames.push_back(stim.headerless_words(5));
 
     // policies and match-all words 200 to 215 naming policies 100 to 115
@@ -835,8 +837,57 @@ module lairg_spd_tb;
     end
   endtask
 
-  task automatic run_cuts();
+  // every leading-match count from 0 to 128 in both prefix columns: leaf o holds rules of lengths
+  // c + 1 and c for four counts c, and a key that agrees with the prefix in exactly c bits must hit the second
+  task automatic prefix_scan();
+    bit [127:0] source = random128();
+    bit [127:0] destination = random128();
+
+    for (int rule = 0; rule < 8; rule++) frames.push_back(stim.entry_frame(TABLE_POLICY, 300 + rule, {345'h0, stim.random_policy()}));
+    frames.push_back(stim.entry_frame(TABLE_POLICY, DEFAULT_POLICY + 13, {345'h0, stim.random_policy()}));
+    for (int leaf = 0; leaf < 64; leaf++) begin
+      for (int rule = 0; rule < 8 && leaf < 33; rule++) begin
+        int length = 128 - (4 * leaf + rule / 2) + ((rule % 2) ? 0 : 1);
+        if (length < 0) length = 0;
+        frames.push_back(stim.entry_frame(TABLE_RULE, 8 * leaf + rule,
+                         stim.make_rule(source, destination, length, length, 0, 16'hffff, 0, 16'hffff, 0, 1, 300 + rule, 1)));
+      end
+      frames.push_back(stim.entry_frame(1, 8'h40 + leaf, {320'h0, stim.leaf_node((leaf < 33) ? 8 : 0, 2 * leaf, 2 * leaf + 1, 0)}));
+    end
+    frames.push_back(stim.entry_frame(0, 13, {320'h0, stim.inner_node(70, 4, 71, 2, 8'h40)}));
+    wait_ring_idle();
+
+    for (int count = 0; count <= 128; count++) begin
+      int leaf = (128 - count) / 4;
+      int rule = 2 * ((128 - count) % 4) + 1;
+      for (int column = 0; column < 3; column++) begin
+        key_t key = key_for(13);
+        bit [127:0] near_source = agreeing(source, (column != 1) ? count : 128);
+        bit [127:0] near_destination = agreeing(destination, (column != 0) ? count : 128);
+        key[127:0] = near_source;
+        key[255:128] = near_destination;
+        key[283:280] = 4'(leaf >> 2);
+        key[287:286] = 2'(leaf);
+        expect_case(key, 300 + rule, 1, $sformatf("leading match of %0d bits", count));
+      end
+    end
+    wait_keys_done();
+  endtask
+
+  // an address that agrees with the prefix in exactly its count leading bits
+  function automatic bit [127:0] agreeing(bit [127:0] prefix, int count);
+    bit [127:0] address = random128();
+    bit [127:0] keep = top_mask(count);
+    address = (prefix & keep) | (address & ~keep);
+    if (count < 128) address[127 - count] = ~prefix[127 - count];
+    return address;
+  endfunction
+
+  task automatic run_scans();
     key_t key;
+
+    keys_on = 1;
+    prefix_scan();
 
     stim.instances = '{12};
     for (int i = 0; i < 16; i++) begin
@@ -917,8 +968,9 @@ module lairg_spd_tb;
     return {2'b11, node, 4'(table_code), 9'($urandom), 11'(index)};
   endfunction
 
+  // data words often carry this slice's node number where a header has it
   function automatic ring_word_t data_word();
-    return {2'b10, 32'($urandom)};
+    return {2'b10, chance(50) ? ring_node_id : 8'($urandom), 24'($urandom)};
   endfunction
 
   // frames the slice must ignore in whole or in part
@@ -1022,7 +1074,7 @@ module lairg_spd_tb;
       "gaps": run_gaps();
       "writes": run_writes();
       "directed": run_directed();
-      "cuts": run_cuts();
+      "scans": run_scans();
       "core_reset", "ring_reset", "both_reset", "mixed_reset": run_resets(test);
       default: fail($sformatf("unknown test %s", test));
     endcase
