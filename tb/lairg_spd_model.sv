@@ -136,7 +136,9 @@ package lairg_spd_model_pkg;
     bit [7:0] node_id;
     real ring_period;
 
-    // possible contents of each entry: one value when known, more after a reset
+    // possible contents of each entry: one value when known, more after a reset. Fixed slots
+    // rather than queues, because Verilator 5.046 loses a push_back to an element of an array
+    // of queues inside a class method.
     entry_t values [ENTRIES][MAX_CANDIDATES];
     int counts [ENTRIES];
     bit undefined [ENTRIES];

@@ -96,6 +96,8 @@ module lairg_spd_tb;
   bit ring_checks_on = 0;
   int ring_state = RING_SILENT;
   ring_word_t last_word = '0;
+
+  // kept outside drive_ring, where Verilator 5.046 dropped its assignment from the frame
   ring_word_t word = '0;
   ring_frame prio_frames [$];
   ring_frame frames [$];
@@ -822,18 +824,29 @@ module lairg_spd_tb;
   endtask
 
   // every nibble index through both cut selectors of every stage, at widths 4 to 7
-  function automatic bit [63:0] scan_node(int scan);
+  function automatic bit [63:0] scan_node(int scan, int base);
     int index = scan % 128;
     int width = 4 + scan % 4;
-    if (scan < 128) return stim.inner_node(index, width, 0, 0, 0);
-    return stim.inner_node(127, width, index, width, 0);
+    if (scan < 128) return stim.inner_node(index, width, 0, 0, base);
+    return stim.inner_node(127, width, index, width, base);
   endfunction
 
-  task automatic scan_keys(key_t key, int scan, bit selected, string label);
+  // leaves below the scan nodes name one of sixteen policies, changed by any one-bit change of the address
+  function automatic int scan_policy(int address);
+    return 100 + ((address ^ (address >> 4)) & 15);
+  endfunction
+
+  function automatic bit [63:0] scan_leaf(int address);
+    return stim.leaf_node(1, scan_policy(address) + 100, 0, 0);
+  endfunction
+
+  task automatic scan_keys(key_t key, int scan, int base, bit selected, string label);
     int index = scan % 128;
     for (int trial = 0; trial < 2; trial++) begin
+      int field;
       if (index < 72 || (index < 74 && !selected)) key[4 * index +: 4] = ~key[4 * index +: 4];
-      expect_case(key, 100 + ((index <= 74) ? int'(key[4 * index +: 4]) : 0), 1, $sformatf("%s cut of nibble %0d", label, index));
+      field = (index <= 74) ? int'(key[4 * index +: 4]) : 0;
+      expect_case(key, scan_policy((base + field) % 256), 1, $sformatf("%s cut of nibble %0d", label, index));
     end
   endtask
 
@@ -893,23 +906,32 @@ module lairg_spd_tb;
     for (int i = 0; i < 16; i++) begin
       frames.push_back(stim.entry_frame(TABLE_POLICY, 100 + i, {345'h0, stim.random_policy()}));
       frames.push_back(stim.entry_frame(TABLE_RULE, (200 + i) * 4, stim.match_all_rule(100 + i)));
-      frames.push_back(stim.entry_frame(1, i, {320'h0, stim.leaf_node(1, 200 + i, 0, 0)}));
     end
-    keys_on = 1;
+    for (int address = 0; address < 256; address++) frames.push_back(stim.entry_frame(1, address, {320'h0, scan_leaf(address)}));
 
-    // root cuts, sixteen roots at a time
+    // root cuts, sixteen roots at a time, each root through every low index nibble and a random base
     for (int round = 0; round < 16; round++) begin
-      for (int root = 0; root < 16; root++) frames.push_back(stim.entry_frame(0, root, {320'h0, scan_node(round * 16 + root)}));
+      int bases [16];
+      for (int root = 0; root < 16; root++) begin
+        bases[root] = $urandom_range(255);
+        frames.push_back(stim.entry_frame(0, root, {320'h0, scan_node(round * 16 + (root + round) % 16, bases[root])}));
+      end
       wait_ring_idle();
-      for (int root = 0; root < 16; root++) scan_keys(key_for(root), round * 16 + root, 0, "root");
+      for (int root = 0; root < 16; root++) scan_keys(key_for(root), round * 16 + (root + round) % 16, bases[root], 0, "root");
       wait_keys_done();
     end
+
+    // every root as a leaf
+    for (int root = 0; root < 16; root++) frames.push_back(stim.entry_frame(0, root, {320'h0, stim.leaf_node(1 + 8 * (root % 2), 200 + root, 215 - root, $urandom_range(255))}));
+    wait_ring_idle();
+    for (int root = 0; root < 16; root++) expect_case(key_for(root), 100 + root, 1, "root leaf");
+    wait_keys_done();
 
     // cuts of level m nodes: bank m holds 256 scan nodes below a selector on the protocol nibbles
     for (int level = 1; level < LEVELS; level++) begin
       bit [63:0] selector = stim.inner_node(72, 4, 73, 4, 0);
-      for (int i = 0; i < 16; i++) frames.push_back(stim.entry_frame(level + 1, i, {320'h0, stim.leaf_node(1, 200 + i, 0, 0)}));
-      for (int scan = 0; scan < 256; scan++) frames.push_back(stim.entry_frame(level, scan, {320'h0, scan_node(scan)}));
+      for (int i = 0; i < 16; i++) frames.push_back(stim.entry_frame(level + 1, i, {320'h0, scan_leaf(i)}));
+      for (int scan = 0; scan < 256; scan++) frames.push_back(stim.entry_frame(level, scan, {320'h0, scan_node(scan, 0)}));
       if (level > 1) frames.push_back(stim.entry_frame(level - 1, 0, {320'h0, selector}));
       for (int chain = level - 2; chain >= 1; chain--) frames.push_back(stim.entry_frame(chain, 0, {320'h0, stim.inner_node(0, 0, 0, 0, 0)}));
       frames.push_back(stim.entry_frame(0, 12, {320'h0, (level == 1) ? selector : stim.inner_node(0, 0, 0, 0, 0)}));
@@ -917,7 +939,7 @@ module lairg_spd_tb;
       for (int scan = 0; scan < 256; scan++) begin
         key = key_for(12);
         key[295:288] = {4'(scan), 4'(scan >> 4)};
-        scan_keys(key, scan, 1, $sformatf("level %0d", level));
+        scan_keys(key, scan, 0, 1, $sformatf("level %0d", level));
       end
       wait_keys_done();
     end
