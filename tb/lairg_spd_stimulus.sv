@@ -414,7 +414,7 @@ package lairg_spd_stimulus_pkg;
       end
     endfunction
 
-    // policy_instance 14 always hits one rule and policy_instance 15 always misses, so each reads one policy entry
+    // instance 14 always hits one rule and instance 15 always misses, so each reads one policy entry
     function void build_probes(ref ring_frame frames [$]);
       int word = 0;
       while (base_written[entry_id(TABLE_RULE, word * 4)] || sent_written[entry_id(TABLE_RULE, word * 4)]) word++;
@@ -504,7 +504,7 @@ package lairg_spd_stimulus_pkg;
       return key;
     endfunction
 
-    // keys for every leaf reachable from the policy_instance's root, and for each of its rules
+    // keys for every leaf reachable from the instance's root, and for each of its rules
     function void sweep(int policy_instance, int probe_percent, int limit, ref key_t keys [$]);
       key_t key = random_key_bits();
       bit [299:0] mask = '0;
