@@ -740,7 +740,7 @@ module lairg_spd_tb;
       for (int i = 0; i < (1 << effective); i++) build.push_back(stim.entry_frame(2, 8'h20 + 16 * width + i, {320'h0, stim.leaf_node(1, 200 + i, 0, 0)}));
     end
 
-    // nibbles 74 (policy_instance), 75 (tag), 79 (reserved) and 127 (beyond the key)
+    // nibbles 74 (instance), 75 (tag), 79 (reserved) and 127 (beyond the key)
     build.push_back(stim.entry_frame(0, 4, {320'h0, stim.inner_node(74, 3, 75, 1, 8'h60)}));
     for (int i = 0; i < 16; i++)
       build.push_back(stim.entry_frame(1, 8'h60 + i, {320'h0, (i == 4) ? stim.inner_node(79, 2, 127, 2, 8'ha0) : stim.leaf_node(1, 200 + i, 0, 0)}));
