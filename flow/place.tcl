@@ -92,4 +92,4 @@ foreach name {VDD VSS} {
     }
 }
 save_image -area [list 0 0 [ord::dbu_to_microns [[$block getDieArea] xMax]] [ord::dbu_to_microns [[$block getDieArea] yMax]]] \
-    -width 1000 $report_dir/place.png
+    -width 1600 $report_dir/place.png
