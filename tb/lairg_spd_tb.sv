@@ -1068,7 +1068,7 @@ module lairg_spd_tb;
   // run
 
   initial begin
-    real limit_ns = 400000.0;
+    real limit_ns = 250000.0;
 
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
