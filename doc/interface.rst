@@ -78,8 +78,9 @@ must not be read.
    55       1       hit flag
    =======  ======  =================================================
 
-A key accepted before a core reset asserts gives no result, however close to
-its result it was.
+A key whose result is due more than two core cycles after ``rst_n`` falls
+gives no result, however close to its result it was. A result due earlier
+may still leave, and is then correct.
 
 Ring
 ----

@@ -327,8 +327,8 @@ The shortest frame is three ring words, 30 core cycles, and a token waits at
 most two cycles for its slot and writes within 21 edges of it. Each holding
 register is therefore free again 23 cycles after its entry completes, before
 the next entry of its class can complete, and the ring is never held up. An
-assertion in the testbench checks that a holding register is never loaded
-while its token is in flight.
+assertion in the write assembler checks that a holding register is never
+loaded while its token is waiting or in flight, in every bench run.
 
 Resets
 ------
@@ -342,7 +342,9 @@ domain also sees the other's internal reset through a synchroniser.
 Core reset
 ~~~~~~~~~~
 
-A core reset ends every lookup in flight without a result, and
+A core reset ends every lookup in flight without a result once the third
+stage of the reset synchroniser asserts, two to three core cycles after
+``rst_n`` falls. A result due before that edge still leaves. After it,
 ``result_valid`` stays low until a key accepted after the reset reaches the
 result register. ``key_ready`` is cleared from the second stage of the
 three-stage reset synchroniser, one cycle before the pipeline is cleared
@@ -375,7 +377,8 @@ the slices downstream.
 Minimum length and rewrite window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset input must stay low for at least 40 ns, four ring cycles. The
+Each reset input must stay low for at least 40 ns, four ring cycles at
+100 MHz. The
 core's own synchroniser asserts within three core cycles, and the ring's
 within three ring cycles. A low time of four ring cycles gives the other
 domain's two-stage synchroniser at least two ring edges with the internal

@@ -46,3 +46,5 @@ reason = "chip resets, asserted asynchronously and synchronised into their own d
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
