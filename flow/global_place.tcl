@@ -83,6 +83,8 @@ if {[llength $faults]} {
 }
 puts "macros: [llength $macro_insts] legal"
 
+# scan_en stays free from here on, so that timing-driven placement sees its fanout as a net to buffer
+unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -density 0.60
 
 estimate_parasitics -placement
