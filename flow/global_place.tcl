@@ -9,7 +9,7 @@ source [file dirname [info script]]/scan_replace.tcl
 read_constraints $::env(SDC_FUNC)
 
 # every endpoint constrained, no loop, every register clocked
-# SI pins wait for chain stitching after placement, so an unconnected one is counted but not judged
+# si pins wait for chain stitching after placement, so an unconnected one is counted but not judged
 set block [ord::get_db_block]
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks

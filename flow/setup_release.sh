@@ -1,5 +1,4 @@
 #!/bin/sh
-# Copies the installed ASAP7 kit and strips the withdrawn SRAM shape from the copy.
 set -eu
 
 source_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7

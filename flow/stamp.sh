@@ -1,10 +1,9 @@
 #!/bin/sh
-# Usage: stamp.sh STAMP [FILE | NAME=VALUE]...
-# Rewrites STAMP only when the hash of the named files and values changes, so make redoes a stage on content alone.
 set -eu
 
 stamp=$1
 shift
+# the stamp is rewritten only when this hash changes, so make redoes a stage on content alone
 digest=$(
     for item in "$@"; do
         case $item in
