@@ -21,7 +21,7 @@ OPENROAD_VERSION = $(shell openroad -version | tr -c 'a-zA-Z0-9.+\n' _)
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all ci release synth floorplan pdn global-place place ci-flow check-floorplan clean FORCE
+.PHONY: all ci fourstate release synth floorplan pdn global-place place ci-flow check-floorplan clean FORCE
 
 all: place
 
@@ -34,8 +34,13 @@ place: $(BUILD_DIR)/4_place.odb
 
 # checks on every landing
 ci: ci-flow
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_1_global.odb
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
+	scripts/fourstate.sh build/checks/fourstate
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_1_global.odb --out build/signoff/ci_early
+
+# four-state simulation of the RTL after reset
+fourstate: $(PLATFORM_DIR)/release.txt
+	scripts/fourstate.sh build/checks/fourstate
 
 # the flow as far as global placement, with the floorplan check
 ci-flow: $(BUILD_DIR)/4_1_global.odb
