@@ -24,7 +24,7 @@ of synthesis, floorplan and power grid were unchanged. ``make ci-flow`` took
    utilization                 49.7 %        49.5 %
    setup WNS / TNS             -3.99 ps      -2.19 ps
    hold WNS (ideal clocks)     -7.15 ps      -7.15 ps
-   static drop VDD / VSS       1.22 / 1.40 % 1.22 / 1.39 %
+   static drop VDD, VSS        1.22, 1.40 %  1.22, 1.39 %
    ==========================  ============  ============
 
 The worst path is again the root stage, now from slot[296]_reg to
