@@ -1,0 +1,90 @@
+# Lairg-SPD
+
+Lairg-SPD is the IPsec security policy lookup slice of a line-card crypto
+ASIC. It takes a 320-bit key every two cycles, walks a decision tree of a
+root stage and six levels, compares up to eight rules on a four-lane rule
+scanner, reads the winning policy and returns a 56-bit result exactly 23
+cycles later. Tables are written over the line card's 100 MHz register ring.
+The block is one flat level, `lairg_spd`, in ASAP7 at 1.0 GHz, with 19 SRAM
+macros. It is not signed off.
+
+![Placed block: tree banks at the west, the three pairs of rule columns, the policy table at the east](runs/lairg_spd_place.png)
+
+## Targets and results
+
+Figures are from the run named in each row: `function_01` is the CI run of
+commit 974a4cc, `place_03` the placement of commit 414e6d3 (records in
+`runs/`). Timing at placement uses ideal clocks and estimated wires, and
+every SRAM figure rests on the kit's typical-only fakeram views with a 10%
+derate, so those rows are estimates. Nothing is signed off yet: the block
+has not been routed, and `signoff/pending` lists every open item.
+
+| target | specification | measured | run | status |
+|---|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | WNS -2.19 ps, TNS -2.19 ps (estimate) | place_03 | open: not routed |
+| hold at SS and FF | 8 ps uncertainty | -7.15 ps at SS before any hold repair | place_03 | open |
+| ring clock | 100 MHz, 300 ps uncertainty | no failing ring path at placement | place_03 | open: not routed |
+| scan shift | 100 MHz, 16 chains | flops swapped to scan twins, chains not stitched | place_03 | open |
+| latency | fixed, at most 24 | 23 in every result of every run | function_01 | met in RTL |
+| throughput | one key every two cycles | 2.0 cycles per key, sustained | function_01 | met in RTL |
+| coverage | 90% of lines and branches | 100% and 100% | function_01 | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | function_01 | met |
+| outline | twice as wide as tall | 344 x 172 um die, 342 x 170 um core | place_03 | met |
+| starting utilization | 53% | 49.5% | place_03 | miss: the netlist is smaller than planned |
+| cells | about 48,000 | 22,252 at synthesis, 23,790 placed | synth_01, place_03 | below plan |
+| SRAM macros | at most 24, no withdrawn shape | 19 | synth_01 | met |
+| Vt mix | SLVT at most 35% of cells | 0% | place_03 | met at placement |
+| static IR drop | at most 2% per rail, 2 mW per macro | VDD 1.22%, VSS 1.39% (estimate, default activity) | place_03 | estimate |
+| routing layers | signals M1 to M7, power M8 and M9 | grid on M1, M2, M5 to M9 | place_03 | open: not routed |
+| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained, early check passes | function_01 | open: not routed |
+
+## Memory map
+
+The withdrawn 256x256 shape is referenced nowhere. The rule memory was
+rebanked onto the 256x128 shape at the same 256-word depth and one-cycle
+read, so the latency is unchanged.
+
+| table | macro | count | organization |
+|---|---|---|---|
+| root | flip-flops | 16 x 29 | one root node for each policy instance, the 29 bits a node uses |
+| tree levels 1 to 6 | `fakeram_256x64` | 6 | one bank for each level, 256 nodes of 64 bits |
+| rules, part A | `fakeram_256x128` | 4 | `rule_a[0..3]`: source prefix of lane 0 to 3 |
+| rules, part B | `fakeram_256x128` | 4 | `rule_b[0..3]`: destination prefix of lane 0 to 3 |
+| rules, part C | `fakeram_256x128` | 4 | `rule_c[0..3]`: lengths, port ranges, protocol, policy index, valid (101 of 128 bits) |
+| policy | `fakeram7_2048x39` | 1 | 2,048 entries, 2032 to 2047 the instance defaults |
+
+Rule slot s is word s/4, lane s mod 4, and one word of 1,536 bits is read
+from the 12 rule macros at one address. That makes 19 macros in the block,
+against a limit of 24. No other shape that the release lists fits: 64x256
+would need 24 rule macros at a quarter of the depth, and 256x32 would need
+48. The project's own simulation model of each shape has the LEF's pins and
+an overwriting write, since the kit's models OR a write into the old word.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the sign-off command's lock, design and bench checks, then the flow
+through global placement, the sign-off command's early constraint check on
+the placed database, and the floorplan check. `make signoff` rebuilds every
+result from a clean checkout and runs the whole sign-off.
+
+Tools that the project needs, all installed on the build machine: the
+`signoff` command (the project's sign-off), Yosys with read_slang,
+OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, Tcl and Python 3,
+and the ASAP7 platform of OpenROAD-flow-scripts. `flow/setup_release.sh`
+copies the platform under `build/` without the withdrawn shape.
+
+`build/` is a link to a folder under `/var/cache`, made by hand and never
+committed.
+
+## Documents
+
+- `doc/specification.rst`: the function, formats, pipeline, resets,
+  floorplan, clocking, sizes and margins
+- `doc/interface.rst`: ports, ring frames and every outcome at the ports
+- `doc/design_review.rst`: the review findings and the runs that cover them
+- `runs/`: the table of runs and a record of each run that decided something
+- `signoff/pending`: every open item with its figure
