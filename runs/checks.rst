@@ -32,3 +32,115 @@ a miss, and the check exited with status 0.
    placed database              0          68 items passed, utilization 49.7 % (miss)
    copy with one bank at R90    1          orientation, zone and keep-out failures
    ===========================  =========  ===========================================
+
+Scan shift simulation
+=====================
+
+``scripts/scan_shift.sh DATABASE CHAIN_REPORT OUT_DIR`` writes the netlist
+of a stitched database with OpenROAD, leaving out taps and fill, and
+simulates it in Icarus with ``scan_en`` high and both clocks at 100 MHz. A
+random pattern enters every ``scan_in`` port at once and must leave the
+matching ``scan_out`` port exactly as many cycles later as the chain report
+lists flops, inverted where the report says so. The script fails on a
+missing database, netlist or chain report, a report line it can't read, a
+chain count other than 16, a chain on the wrong clock, or a database whose
+scan flop count differs from the report's.
+
+The scan flops are simulated with ``tests/scan/scan_flop.v`` in place of the
+kit's model. The kit's model updates its output in the same simulation step
+as its clock, so in a netlist without delays a flop whose clock passes more
+tree buffers than its neighbour's takes the neighbour's new value. With the
+kit's models, a scratch database with a tree built by
+``clock_tree_synthesis`` failed two chains for this reason alone:
+
+.. code-block:: text
+
+   chain  0  length  431  inverted 1   129 bits  62 wrong, first in cycle 433
+   chain  7  length  432  inverted 0   128 bits  66 wrong, first in cycle 432
+   SCAN FAIL: 2 of 16 chains
+
+With ``scan_flop`` the same netlist passed every chain. The other cells keep
+the kit's RVT models, which stand in for every Vt.
+
+Failing input
+-------------
+
+The stitched database of the flow did not exist yet, so the script was built
+and shown against a copy of the placed database in a scratch folder, with
+its 6,550 scan flops stitched by odb into 15 chains of 431 or 432 flops on
+``clk`` and one of 75 on ``ring_clk``. In a second copy the SI connections of
+the flops at positions 100 and 200 of chain 3 were swapped. The script then
+exited with status 1:
+
+.. code-block:: text
+
+   chain report: 6550 flops in 16 chains
+   chain  3  length  431  inverted 1   129 bits  66 wrong, first in cycle 431
+   SCAN FAIL: 1 of 16 chains
+
+A chain report without chain 15 stopped it before the simulation with
+``SCAN FAIL: chain 15 missing``, and a missing report with ``SCAN FAIL:
+chain report ... missing``.
+
+.. table:: Scan shift runs
+
+   ==================================  =========  ====================================
+   input                               exit code  result
+   ==================================  =========  ====================================
+   scratch stitched database           0          16 chains pass in 560 cycles
+   same, after a scratch clock tree    0          16 chains pass
+   copy with two SI pins swapped       1          chain 3 fails, 66 of 129 bits wrong
+   report without chain 15             1          chain 15 missing
+   ==================================  =========  ====================================
+
+SLVT share
+==========
+
+``scripts/check_slvt.tcl`` counts the standard cells of ``CHECK_DB`` by Vt,
+leaving out macros, taps and fill, and fails where more than 35 % are SLVT
+or where a cell matches no Vt. On the placed database it passed with 16,208
+RVT, 7,582 LVT and no SLVT cells. It was shown to fail on a scratch copy in
+which every second cell had been swapped to its SLVT twin with odb
+(``swapMaster``):
+
+.. code-block:: text
+
+   rvt       8158
+   lvt       3737
+   slvt     11895
+   cells    23790
+   SLVT FAIL: 50.0 % of cells are SLVT, limit 35 %
+
+Clock tree figures
+==================
+
+``scripts/check_clock_tree.tcl`` reads ``CHECK_DB`` with the slow and fast
+libraries, sets ``clock_tree_built`` and reads the functional constraints,
+then removes the derates so that the figures are the tree's own. It uses the
+SPEF files in ``SPEF_SS`` and ``SPEF_FF`` where both are given, and otherwise
+estimates parasitics from placement and says so. For each clock it prints
+the minimum, mean and maximum latency of a rising clock edge at the register
+and macro clock pins, and the skew between them, at each corner. It fails
+where a clock is not propagated, where a register or macro clock pin hangs
+on the port's own net, or where a sink has no arrival.
+
+On a scratch copy of the stitched database with a tree from
+``clock_tree_synthesis`` and estimated parasitics it printed:
+
+.. code-block:: text
+
+   parasitics: estimated from placement, no SPEF given
+   clk      ss  sinks  6494  latency min  623.7  mean  749.1  max  955.0 ps  skew  331.3 ps
+   clk      ff  sinks  6494  latency min  375.6  mean  429.2  max  555.3 ps  skew  179.7 ps
+   ring_clk ss  sinks    75  latency min  138.6  mean  143.4  max  146.6 ps  skew    8.0 ps
+   ring_clk ff  sinks    75  latency min   73.4  mean   77.8  max   80.1 ps  skew    6.7 ps
+   CLOCK TREE PASS: clk and ring_clk measured at ss and ff
+
+These figures come from a tree built with stock settings for the test only.
+The check was shown to fail on the placed database, which has no tree:
+
+.. code-block:: text
+
+   CLOCK TREE FAIL: clk has no tree, 1259 sinks hang on the port's net
+   CLOCK TREE FAIL: ring_clk has no tree, 75 sinks hang on the port's net
+   CLOCK TREE FAIL: 2 faults
