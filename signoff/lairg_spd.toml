@@ -48,3 +48,19 @@ reason = "chip resets, asserted asynchronously and synchronised into their own d
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.word_toggle_reg"]
+stages = 3
+reason = "the ring side's request toggle for a held word, synchronised into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage[2]_reg", "u_ring_reset_sync.stage[1]_reg"]
+reason = "each domain's internal reset, seen by the other domain through two stages"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.word_sop_reg", "u_ring_node.word_data[*]_reg"]
+reason = "the held word, captured only on an edge of the synchronised request toggle and stable for ten core cycles after it"
