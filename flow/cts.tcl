@@ -1,0 +1,179 @@
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/4_2_scan.odb
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+
+# the platform's clock wire estimate is 51 ohm/um; the trunks run on M5 at 19
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc um {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+# first driver of a clock net that is not a buffer or inverter: a port name or an instance
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            return [$driver getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops,
+# so their clock pins are taken off now and hung on the register tree once it is built
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    lappend macro_clocks [list $inst [clock_root $net]]
+    $pin disconnect
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# trees for clk and ring_clk, LVT buffers
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+    -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
+
+# each SRAM gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of its branch
+proc leaf_buffers {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set drives_flops 0
+        foreach iterm [$output getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                set drives_flops 1
+                break
+            }
+        }
+        if {$drives_flops} {
+            lappend leaves $inst
+        }
+    }
+    return $leaves
+}
+set leaves [leaf_buffers]
+set leaf_roots [dict create]
+foreach leaf $leaves {
+    dict lappend leaf_roots [clock_root [[$leaf findITerm A] getNet]] $leaf
+}
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry inst root
+    if {![dict exists $leaf_roots $root]} {
+        error "no leaf buffer of the tree from $root for [$inst getName]"
+    }
+    set pin [$inst findITerm clk]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest NULL
+    set best [expr {1 << 40}]
+    foreach leaf [dict get $leaf_roots $root] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    set buffer [odb::dbInst_create $block [$nearest getMaster] clock_macro_buffer_$index]
+    set net [odb::dbNet_create $block clock_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%s clock from %s, leaf %s %.1f um away" [$inst getName] $root [$nearest getName] [um $best]]
+    incr index
+}
+global_connect
+detailed_placement
+write_db $build_dir/5_1_tree.odb
+
+# timing with the built tree: the SDC sets propagated clocks and port budgets from the tree's latency
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+report_stage 5_cts_tree
+report_clock_skew -setup > $report_dir/5_cts_skew.txt
+report_clock_skew -hold >> $report_dir/5_cts_skew.txt
+report_clock_latency >> $report_dir/5_cts_skew.txt
+puts [exec cat $report_dir/5_cts_skew.txt]
+
+# setup first, with SLVT allowed, then hold without it, since SLVT hold buffers would only leak
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -verbose
+set_dont_use [concat $dont_use *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -verbose
+set_dont_use $dont_use
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# double spacing on the trunks; a double width would break M4.W.3 to M7.W.3, which bar even multiples of the
+# minimum width
+create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set trunk 0
+            break
+        }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "clock trunks with the non-default rule: $trunks"
+
+# figures after repair
+estimate_parasitics -placement
+report_stage 5_cts
+report_clock_skew -setup > $report_dir/5_cts_skew.txt
+report_clock_skew -hold >> $report_dir/5_cts_skew.txt
+report_clock_latency >> $report_dir/5_cts_skew.txt
+puts [exec cat $report_dir/5_cts_skew.txt]
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/5_cts_paths.txt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report_dir/5_cts_paths.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/5_cts_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/5_cts_paths.txt
+write_db $build_dir/5_cts.odb
