@@ -91,7 +91,13 @@ chain report ... missing``.
    same, after a scratch clock tree    0          16 chains pass
    copy with two SI pins swapped       1          chain 3 fails, 66 of 129 bits wrong
    report without chain 15             1          chain 15 missing
+   flow's stitching stage, scratch     0          16 chains pass
+   flow's clock tree stage, scratch    0          16 chains pass
    ==================================  =========  ====================================
+
+The last two rows come from the flow's stitching and clock tree stages, run
+on the placed database in a scratch folder before they were part of the
+build. Their chains hold 431 or 432 flops on ``clk`` and 75 on ``ring_clk``.
 
 SLVT share
 ==========
@@ -129,7 +135,7 @@ On a scratch copy of the stitched database with a tree from
 
 .. code-block:: text
 
-   parasitics: estimated from placement, no SPEF given
+   parasitics: estimated from placement with the platform wire RC, no SPEF given
    clk      ss  sinks  6494  latency min  623.7  mean  749.1  max  955.0 ps  skew  331.3 ps
    clk      ff  sinks  6494  latency min  375.6  mean  429.2  max  555.3 ps  skew  179.7 ps
    ring_clk ss  sinks    75  latency min  138.6  mean  143.4  max  146.6 ps  skew    8.0 ps
@@ -137,6 +143,12 @@ On a scratch copy of the stitched database with a tree from
    CLOCK TREE PASS: clk and ring_clk measured at ss and ff
 
 These figures come from a tree built with stock settings for the test only.
+The tree of the flow's own clock tree stage, run in a scratch folder, gave
+385.6 to 569.2 ps at the slow corner (mean 442.7, skew 183.6 ps) and 259.4
+to 374.6 ps at the fast corner for ``clk``, and a skew of 7.3 ps for
+``ring_clk``. The stage itself estimates clock wires with M5 resistance, so
+it reports lower latencies than this check, which uses the platform's wire
+values until a SPEF is given.
 The check was shown to fail on the placed database, which has no tree:
 
 .. code-block:: text

@@ -43,7 +43,7 @@ foreach corner {ss ff} {
 if {$spef_given == 0} {
     source build/platform/asap7/setRC.tcl
     estimate_parasitics -placement
-    puts "parasitics: estimated from placement, no SPEF given"
+    puts "parasitics: estimated from placement with the platform wire RC, no SPEF given"
 } elseif {$spef_given == 1} {
     puts "CLOCK TREE FAIL: a SPEF for one corner only"
     exit 1
