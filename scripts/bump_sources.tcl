@@ -1,0 +1,50 @@
+# prints the [power] sources of signoff/lairg_spd.toml: one feed point on M9 for each bump site,
+# on the strap of the bump's rail nearest to the site
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set width [ord::dbu_to_microns [$die xMax]]
+set height [ord::dbu_to_microns [$die yMax]]
+
+# bump sites, each rail on its own 50 um grid, the two grids 25 um apart
+set pitch 50.0
+set offsets {VDD 25.0 VSS 50.0}
+
+foreach {net x_offset} $offsets {
+    set straps {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} {
+                continue
+            }
+            lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] \
+                                 [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+    if {[llength $straps] == 0} {
+        puts stderr "no M9 strap on $net"
+        exit 1
+    }
+
+    set points {}
+    for {set x $x_offset} {$x < $width} {set x [expr {$x + $pitch}]} {
+        for {set y 25.0} {$y < $height} {set y [expr {$y + $pitch}]} {
+            set best {}
+            set best_distance 1e9
+            foreach strap $straps {
+                lassign $strap x0 x1 y0 y1
+                if {$y < $y0 || $y > $y1} {
+                    continue
+                }
+                set centre [expr {($x0 + $x1) / 2.0}]
+                set distance [expr {abs($centre - $x)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best $centre
+                }
+            }
+            lappend points [format {["M9", %.3f, %.3f]} $best $y]
+        }
+    }
+    puts "sources.$net = \[[join $points {, }]\]"
+}
