@@ -120,17 +120,163 @@ foreach entry $macro_clocks {
 }
 global_connect
 detailed_placement
-write_db $build_dir/5_1_tree.odb
 
 # timing with the built tree: the SDC sets propagated clocks and port budgets from the tree's latency
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
+
+# the builder balances gated branches against the free tree only coarsely (350 to 530 ps at the slow corner),
+# so from the top down a branch whose sinks all arrive early gets a delay buffer, a gated branch that is all
+# late takes its clock one level higher, and a mixed branch is split into its children
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+proc tree_node {inst} {
+    set master [[$inst getMaster] getName]
+    return [expr {[string match BUF* $master] || [string match ICG* $master]}]
+}
+proc is_sink {iterm} {
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    return [expr {([string match SDF* [$master getName]] && $pin eq "CLK") || ([$master isBlock] && $pin eq "clk")}]
+}
+
+# latency range of the sinks below a tree node, filled into the array ranges
+proc visit {inst} {
+    global ranges children arrivals
+    set output [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    set low 1e9
+    set high -1e9
+    set kids {}
+    if {$output ne "NULL"} {
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[is_sink $iterm]} {
+                set pin "[string map {\\ {}} [$load getName]]/[[$iterm getMTerm] getName]"
+                set arrival [get_property [get_pins $pin] arrival_max_rise]
+                lappend arrivals $arrival
+                set low [expr {min($low, $arrival)}]
+                set high [expr {max($high, $arrival)}]
+            } elseif {[tree_node $load] && [clock_input $load] eq $iterm} {
+                lappend kids $load
+                lassign [visit $load] kid_low kid_high
+                set low [expr {min($low, $kid_low)}]
+                set high [expr {max($high, $kid_high)}]
+            }
+        }
+    }
+    set children($inst) $kids
+    set ranges($inst) [list $low $high]
+    return [list $low $high]
+}
+
+set clock_delays 0
+proc delay_clock_pin {pin} {
+    global clock_delays
+    set block [ord::get_db_block]
+    set inst [$pin getInst]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clock_delay_$clock_delays]
+    set delayed [odb::dbNet_create $block clock_delay_$clock_delays]
+    $delayed setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $delayed
+    $pin connect $delayed
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr clock_delays
+}
+
+proc adjust {inst target window} {
+    global ranges children changes lifted lifted_nodes
+    lassign $ranges($inst) low high
+    if {$low > $high} {
+        return
+    }
+    set pin [clock_input $inst]
+    if {$high < $target - $window} {
+        delay_clock_pin $pin
+        incr changes
+        return
+    }
+    if {$low > $target + $window && [string match ICG* [[$inst getMaster] getName]] && ![info exists lifted_nodes($inst)]} {
+        set parent [net_driver [$pin getNet]]
+        if {$parent ne "NULL" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+            set lifted_nodes($inst) 1
+            $pin disconnect
+            $pin connect [[[$parent getInst] findITerm A] getNet]
+            incr lifted
+            incr changes
+            return
+        }
+    }
+    foreach kid $children($inst) {
+        adjust $kid $target $window
+    }
+}
+
+proc balance_clocks {ports rounds window share} {
+    global ranges children changes lifted clock_delays arrivals
+    set block [ord::get_db_block]
+    set lifted 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        estimate_parasitics -placement
+        set changes 0
+        foreach port $ports {
+            array unset ranges
+            array unset children
+            set arrivals {}
+            set roots {}
+            foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+                if {[$iterm isInputSignal] && [tree_node [$iterm getInst]]} {
+                    lappend roots [$iterm getInst]
+                    visit [$iterm getInst]
+                }
+            }
+
+            # the target is a high share of the sink arrivals, set in the first round
+            set arrivals [lsort -real $arrivals]
+            if {$round == 0} {
+                set targets($port) [lindex $arrivals [expr {int($share * [llength $arrivals])}]]
+            }
+            set target $targets($port)
+            puts [format "round %d, %s: %d sinks from %.1f to %.1f ps, target %.1f ps" $round $port [llength $arrivals] \
+                      [lindex $arrivals 0] [lindex $arrivals end] $target]
+            foreach root $roots {
+                adjust $root $target $window
+            }
+        }
+        if {$changes == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    puts "clock balance: $clock_delays delay buffers, $lifted branches moved up a level"
+}
+
+balance_clocks {clk ring_clk} 6 10 0.85
+detailed_placement
+write_db $build_dir/5_1_tree.odb
 estimate_parasitics -placement
 report_stage 5_cts_tree
-report_clock_skew -setup > $report_dir/5_cts_skew.txt
-report_clock_skew -hold >> $report_dir/5_cts_skew.txt
-report_clock_latency >> $report_dir/5_cts_skew.txt
+report_clock_skew -setup -scenes slow > $report_dir/5_cts_skew.txt
+report_clock_skew -hold -scenes fast >> $report_dir/5_cts_skew.txt
+report_clock_latency -scenes slow >> $report_dir/5_cts_skew.txt
+report_clock_latency -scenes fast >> $report_dir/5_cts_skew.txt
 puts [exec cat $report_dir/5_cts_skew.txt]
 
 # setup first, with SLVT allowed, then hold without it, since SLVT hold buffers would only leak
@@ -168,9 +314,10 @@ puts "clock trunks with the non-default rule: $trunks"
 # figures after repair
 estimate_parasitics -placement
 report_stage 5_cts
-report_clock_skew -setup > $report_dir/5_cts_skew.txt
-report_clock_skew -hold >> $report_dir/5_cts_skew.txt
-report_clock_latency >> $report_dir/5_cts_skew.txt
+report_clock_skew -setup -scenes slow > $report_dir/5_cts_skew.txt
+report_clock_skew -hold -scenes fast >> $report_dir/5_cts_skew.txt
+report_clock_latency -scenes slow >> $report_dir/5_cts_skew.txt
+report_clock_latency -scenes fast >> $report_dir/5_cts_skew.txt
 puts [exec cat $report_dir/5_cts_skew.txt]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/5_cts_paths.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report_dir/5_cts_paths.txt

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_1_congestion.rpt -verbose
 
-# repair with routed parasitics, then route the moved cells again
+# repair with routed parasitics, then route again
 estimate_parasitics -global_routing
 report_stage 6_1_global_route_before_repair
 repair_design
@@ -23,18 +23,19 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 -verbose
 set_dont_use [concat $dont_use *_ASAP7_75t_SL]
 repair_timing -hold -hold_margin 3 -max_buffer_percent 10 -verbose
 set_dont_use $dont_use
-global_route -start_incremental
+# a full route again is quicker here than the incremental one
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_after_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_1_congestion_after_repair.rpt -verbose
 
 # antennas, when the technology has rules
 check_antennas -report_file $report_dir/6_1_antennas.txt
 
 estimate_parasitics -global_routing
 report_stage 6_1_global_route
-report_clock_skew -setup > $report_dir/6_1_skew.txt
-report_clock_skew -hold >> $report_dir/6_1_skew.txt
-report_clock_latency >> $report_dir/6_1_skew.txt
+report_clock_skew -setup -scenes slow > $report_dir/6_1_skew.txt
+report_clock_skew -hold -scenes fast >> $report_dir/6_1_skew.txt
+report_clock_latency -scenes slow >> $report_dir/6_1_skew.txt
+report_clock_latency -scenes fast >> $report_dir/6_1_skew.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/6_1_paths.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded >> $report_dir/6_1_paths.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/6_1_paths.txt
