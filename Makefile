@@ -9,6 +9,7 @@ STAMP_DIR := $(BUILD_DIR)/stamps
 LOG_DIR := $(BUILD_DIR)/logs
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 
 export BUILD_DIR PLATFORM_DIR DESIGN_JSON THREADS FLOW_HOME SDC_FUNC SDC_SHIFT
 export QT_QPA_PLATFORM = offscreen
@@ -21,9 +22,9 @@ OPENROAD_VERSION = $(shell openroad -version | tr -c 'a-zA-Z0-9.+\n' _)
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all ci fourstate release synth floorplan pdn global-place place ci-flow check-floorplan clean FORCE
+.PHONY: all ci fourstate release synth floorplan pdn global-place place scan cts global-route detail-route final gds handoff ci-flow check-floorplan clean FORCE
 
-all: place
+all: gds
 
 release: $(PLATFORM_DIR)/release.txt
 synth: $(BUILD_DIR)/1_synth.v
@@ -31,6 +32,13 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global-place: $(BUILD_DIR)/4_1_global.odb
 place: $(BUILD_DIR)/4_place.odb
+scan: $(BUILD_DIR)/4_2_scan.odb
+cts: $(BUILD_DIR)/5_cts.odb
+global-route: $(BUILD_DIR)/6_1_global_route.odb
+detail-route: $(BUILD_DIR)/6_2_route.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+handoff: $(HANDOFF_DIR)/stamp
 
 # checks on every landing
 ci: ci-flow
@@ -92,6 +100,54 @@ $(STAMP_DIR)/place: FORCE $(BUILD_DIR)/4_1_global.odb
 $(BUILD_DIR)/4_place.odb: $(STAMP_DIR)/place
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/place.tcl > $(LOG_DIR)/4_place.log 2>&1 || { tail -30 $(LOG_DIR)/4_place.log; exit 1; }
+
+$(STAMP_DIR)/scan: FORCE $(BUILD_DIR)/4_place.odb
+	@flow/stamp.sh $@ flow/scan_stitch.tcl flow/corners.tcl $(BUILD_DIR)/4_place.odb $(SDC_FUNC)
+
+$(BUILD_DIR)/4_2_scan.odb: $(STAMP_DIR)/scan
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scan_stitch.tcl > $(LOG_DIR)/4_2_scan.log 2>&1 || { tail -30 $(LOG_DIR)/4_2_scan.log; exit 1; }
+
+$(STAMP_DIR)/cts: FORCE $(BUILD_DIR)/4_2_scan.odb
+	@flow/stamp.sh $@ flow/cts.tcl flow/corners.tcl $(BUILD_DIR)/4_2_scan.odb $(SDC_FUNC)
+
+$(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/5_cts.log 2>&1 || { tail -30 $(LOG_DIR)/5_cts.log; exit 1; }
+
+$(STAMP_DIR)/global_route: FORCE $(BUILD_DIR)/5_cts.odb
+	@flow/stamp.sh $@ flow/global_route.tcl flow/corners.tcl $(BUILD_DIR)/5_cts.odb $(SDC_FUNC)
+
+$(BUILD_DIR)/6_1_global_route.odb: $(STAMP_DIR)/global_route
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/6_1_global_route.log 2>&1 || { tail -30 $(LOG_DIR)/6_1_global_route.log; exit 1; }
+
+$(STAMP_DIR)/detail_route: FORCE $(BUILD_DIR)/6_1_global_route.odb
+	@flow/stamp.sh $@ flow/detail_route.tcl flow/corners.tcl $(BUILD_DIR)/6_1_global_route.odb $(SDC_FUNC)
+
+$(BUILD_DIR)/6_2_route.odb: $(STAMP_DIR)/detail_route
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/6_2_route.log 2>&1 || { tail -30 $(LOG_DIR)/6_2_route.log; exit 1; }
+
+$(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
+	@flow/stamp.sh $@ flow/eco.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
+
+$(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	klayout -b -r flow/gds.py > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_final_gds.log; exit 1; }
+
+# hand-off views: one session for each corner, so that no view takes another corner's delays
+$(HANDOFF_DIR)/stamp: $(BUILD_DIR)/6_final.gds flow/handoff.tcl flow/handoff_corner.tcl $(SDC_FUNC)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	$(OPENROAD) flow/handoff.tcl > $(LOG_DIR)/7_handoff.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff.log; exit 1; }
+	for corner in SS TT FF; do \
+		HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_corner.tcl > $(LOG_DIR)/7_handoff_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
+	touch $@
 
 clean:
 	rm -rf $(BUILD_DIR) $(PLATFORM_DIR)

@@ -1,0 +1,84 @@
+source [file dirname [info script]]/corners.tcl
+
+read_db $build_dir/6_2_route.odb
+set_dont_use $dont_use
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# both corners from the routed database's extraction; one rule set serves both
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/6_2_route.spef
+}
+report_stage 6_3_eco_before
+set misses [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < 0 || [sta::worst_slack_scene fast min] < 0}]
+
+# a repair round only when something misses: cells that move or change lose their wires and are routed again
+if {$misses} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [llength [$net getITerms]]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
+    set_dont_use [concat $dont_use *_ASAP7_75t_SL]
+    repair_timing -hold -hold_margin 2 -verbose
+    set_dont_use $dont_use
+    detailed_placement
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set key [$inst getName]
+            if {![dict exists $before $key] || [dict get $before $key] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+                set changed 1
+            }
+        }
+        if {$changed && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+    detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -verbose 1
+    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    global_connect
+    check_placement -verbose
+} else {
+    puts "eco: no misses, the routed database is final"
+}
+
+# database and DEF before any extraction
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_stage 6_final
+report_clock_skew -setup -scenes slow > $report_dir/6_final_clocks.txt
+report_clock_skew -hold -scenes fast >> $report_dir/6_final_clocks.txt
+report_clock_latency -scenes slow >> $report_dir/6_final_clocks.txt
+report_clock_latency -scenes fast >> $report_dir/6_final_clocks.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/6_final_paths.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/6_final_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/6_final_paths.txt
+
+# layout picture without the supply grid, which would hide the cells; the database is already saved
+set die [$block getDieArea]
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+}
+save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] -width 1200 $report_dir/6_final.png
