@@ -60,6 +60,14 @@ if {$misses} {
     puts "eco: no misses, the routed database is final"
 }
 
+# the clock balancing names a delay buffer and its output net alike, which netlist readers reject
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+    }
+}
+
 # database and DEF before any extraction
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
