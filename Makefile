@@ -22,7 +22,7 @@ OPENROAD_VERSION = $(shell openroad -version | tr -c 'a-zA-Z0-9.+\n' _)
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all ci fourstate release synth floorplan pdn global-place place scan cts global-route detail-route final gds handoff ci-flow check-floorplan clean FORCE
+.PHONY: all ci signoff fourstate release synth floorplan pdn global-place place scan cts global-route detail-route final gds handoff ci-flow check-floorplan clean FORCE
 
 all: gds
 
@@ -153,3 +153,20 @@ clean:
 	rm -rf $(BUILD_DIR) $(PLATFORM_DIR)
 
 FORCE:
+
+# whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the sign-off
+# command, then the project's own checks; each check runs even when an earlier one fails
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+
+signoff: gds handoff
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	scripts/fourstate.sh build/checks/fourstate || status=1; \
+	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/checks/scan_shift || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_slvt.tcl || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	    $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
+	scripts/check_withdrawn_shape.sh $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v $(HANDOFF_DIR)/* constraints/func.sdc constraints/shift.sdc || status=1; \
+	exit $$status
