@@ -16,8 +16,9 @@ Figures are from the run named in each row: `function_01` is the CI run of
 commit 974a4cc, `place_03` the placement of commit 414e6d3 (records in
 `runs/`). Timing at placement uses ideal clocks and estimated wires, and
 every SRAM figure rests on the kit's typical-only fakeram views with a 10%
-derate, so those rows are estimates. Nothing is signed off yet: the block
-has not been routed, and `signoff/pending` lists every open item.
+derate, so those rows are estimates. Nothing is signed off yet, and
+`signoff/pending` lists every open item. The RTL is frozen at commit 9f15eeb
+(`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
