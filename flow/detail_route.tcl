@@ -4,9 +4,11 @@ read_db $build_dir/6_1_global_route.odb
 set block [ord::get_db_block]
 
 # the router reads the global route's guides from the database; layers as set at global route
+# it reached 4 markers by its sixth pass and then held them (pins of stacked tree banks next to the lower
+# bank's obstruction), so it stops after ten passes rather than spending an hour on the rest of its 64
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report_dir/6_2_route_drc.rpt -output_maze $build_dir/6_2_maze.log \
-    -drc_report_iter_step 5 -save_guide_updates -verbose 1
+    -drc_report_iter_step 5 -droute_end_iter 10 -save_guide_updates -verbose 1
 
 # fill every row; plain fillers only, since decaps added after routing can break spacing to wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
