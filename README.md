@@ -13,8 +13,8 @@ macros. It is not signed off.
 ## Targets and results
 
 Figures are from the run named in each row: `function_01` is the CI run of
-commit 974a4cc, `place_03` the placement of commit 414e6d3 (records in
-`runs/`). Timing at placement uses ideal clocks and estimated wires, and
+commit 974a4cc, `place_03` the placement of commit 414e6d3, `route_02` the
+clock tree and routing of commit 65e8284 (records in `runs/`). Timing at placement uses ideal clocks and estimated wires, and
 every SRAM figure rests on the kit's typical-only fakeram views with a 10%
 derate, so those rows are estimates. Nothing is signed off yet, and
 `signoff/pending` lists every open item. The RTL is frozen at commit 9f15eeb
@@ -22,10 +22,11 @@ derate, so those rows are estimates. Nothing is signed off yet, and
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | WNS -2.19 ps, TNS -2.19 ps (estimate) | place_03 | open: not routed |
-| hold at SS and FF | 8 ps uncertainty | -7.15 ps at SS before any hold repair | place_03 | open |
-| ring clock | 100 MHz, 300 ps uncertainty | no failing ring path at placement | place_03 | open: not routed |
-| scan shift | 100 MHz, 16 chains | flops swapped to scan twins, chains not stitched | place_03 | open |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | WNS -4.0 ps, TNS -5.8 ps at global route (estimate) | route_02 | open: detailed route not finished |
+| hold at SS and FF | 8 ps uncertainty | +1.2 ps at FF at global route, after 4,408 hold buffers | route_02 | open |
+| clock skew goal | 30 ps | clk sinks 406 to 498 ps at SS after balancing | route_02 | miss |
+| ring clock | 100 MHz, 300 ps uncertainty | within the WNS above, no separate figure | route_02 | open |
+| scan shift | 100 MHz, 16 chains | 15 chains of 431 or 432 clk flops, 1 of 75 ring_clk flops; shift simulation passed on a scratch build | route_01, checks | open: not run on the final layout |
 | latency | fixed, at most 24 | 23 in every result of every run | function_01 | met in RTL |
 | throughput | one key every two cycles | 2.0 cycles per key, sustained | function_01 | met in RTL |
 | coverage | 90% of lines and branches | 100% and 100% | function_01 | met |
@@ -34,10 +35,10 @@ derate, so those rows are estimates. Nothing is signed off yet, and
 | starting utilization | 53% | 49.5% | place_03 | miss: the netlist is smaller than planned |
 | cells | about 48,000 | 22,252 at synthesis, 23,790 placed | synth_01, place_03 | below plan |
 | SRAM macros | at most 24, no withdrawn shape | 19 | synth_01 | met |
-| Vt mix | SLVT at most 35% of cells | 0% | place_03 | met at placement |
+| Vt mix | SLVT at most 35% of cells | 0.5% | route_02 | met at global route |
 | static IR drop | at most 2% per rail, 2 mW per macro | VDD 1.22%, VSS 1.39% (estimate, default activity) | place_03 | estimate |
-| routing layers | signals M1 to M7, power M8 and M9 | grid on M1, M2, M5 to M9 | place_03 | open: not routed |
-| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained, early check passes | function_01 | open: not routed |
+| routing | signals M1 to M7, power M8 and M9, no violation | no overflow at global route; 4 markers left by detailed route where the tree banks of a stack abut | route_02 | open |
+| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained, early check passes | function_01 | open: no sign-off timing yet |
 
 ## Memory map
 
