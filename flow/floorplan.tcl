@@ -91,10 +91,14 @@ proc place_block {inst x y orient} {
 # tree banks, odd levels in the west stack facing east, even levels in the east stack facing west
 set bank_width 16.72
 set bank_height 42.0
+
+# two rows between the banks of a stack, since the lowest read pin of an upper bank lies too close
+# to the lower bank's M4 obstruction for any clean route when they abut
+set stack_gap 0.54
 set west_stack [snap $tree_west $site_width]
 set east_stack [snap [expr {$tree_east - $bank_width}] $site_width]
 dict for {level inst} $tree_banks {
-    set y [expr {$core_bottom + (($level - 1) / 2) * $bank_height}]
+    set y [expr {$core_bottom + (($level - 1) / 2) * ($bank_height + $stack_gap)}]
     if {$level % 2} {
         place_block $inst $west_stack $y MY
     } else {
