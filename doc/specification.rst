@@ -446,7 +446,8 @@ only be flipped, never turned, in a FinFET process.
    ================  =======  =======================================================
    key entry         15 um    key input registers, root table
    tree              75 um    banks 1, 3, 5 stacked and mirrored to face east,
-                              banks 2, 4, 6 stacked facing west, level logic and key
+                              banks 2, 4, 6 stacked facing west, two rows apart
+                              within a stack, level logic and key
                               stages in the channel between; ring logic, write
                               assembler and node holding register above the stacks
    gap               10 um    key field buses turn east; clock pin on the south edge
