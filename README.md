@@ -37,7 +37,7 @@ derate, so those rows are estimates. Nothing is signed off yet, and
 | SRAM macros | at most 24, no withdrawn shape | 19 | synth_01 | met |
 | Vt mix | SLVT at most 35% of cells | 0.5% | route_02 | met at global route |
 | static IR drop | at most 2% per rail, 2 mW per macro | VDD 1.22%, VSS 1.39% (estimate, default activity) | place_03 | estimate |
-| routing | signals M1 to M7, power M8 and M9, no violation | no overflow at global route; 4 markers left by detailed route where the tree banks of a stack abut | route_02 | open |
+| routing | signals M1 to M7, power M8 and M9, no violation | no overflow at global route; 4 markers left by detailed route where the tree banks of a stack abut, now two rows apart in the floorplan but not yet routed again | route_02 | open |
 | west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained, early check passes | function_01 | open: no sign-off timing yet |
 
 ## Memory map
