@@ -4,7 +4,7 @@ Lairg-SPD interface
 This is what a user of the block sees at its ports: the key and result
 streams on the core clock, the register ring on its own clock, the resets
 and the scan ports. The function behind the ports, the table formats and
-the latency are given in the specification (doc/specification.rst).
+the latency are given in the Lairg-SPD specification.
 
 Ports
 -----

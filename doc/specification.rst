@@ -15,7 +15,7 @@ wholly after its write.
 
 The block is one flat level, ``lairg_spd``, built in ASAP7 for a 1.0 GHz core
 clock. The ports and the ring frames are specified in the interface
-specification (doc/interface.rst). This document gives the function, the
+specification, "Lairg-SPD interface". This document gives the function, the
 formats, the pipeline, the resets, the floorplan and clocking, and the main
 sizes and margins.
 
