@@ -189,7 +189,7 @@ proc delay_clock_pin {pin} {
     set inst [$pin getInst]
     set net [$pin getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] clock_delay_$clock_delays]
-    set delayed [odb::dbNet_create $block clock_delay_$clock_delays]
+    set delayed [odb::dbNet_create $block clock_delay_net_$clock_delays]
     $delayed setSigType CLOCK
     $pin disconnect
     [$buffer findITerm A] connect $net

@@ -60,13 +60,16 @@ if {$misses} {
     puts "eco: no misses, the routed database is final"
 }
 
-# the clock balancing names a delay buffer and its output net alike, which netlist readers reject
+# netlist readers reject a net that shares an instance's name
+set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$block findInst $name] ne "NULL"} {
         $net rename ${name}_net
+        incr renamed
     }
 }
+puts "eco: $renamed nets renamed"
 
 # database and DEF before any extraction
 write_db $build_dir/6_final.odb
