@@ -58,7 +58,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
     -sink_clustering_enable -balance_levels -repair_clock_nets -apply_ndr none
 
-# each SRAM gets a leaf buffer of its own, fed from the same net as the nearest leaf buffer of its branch
+# each SRAM gets a leaf buffer of its own beside the nearest leaf buffer of its branch and fed from the same net;
+# placed at the SRAM's pin instead, it stretched that net across the bank and made every leaf on it late
 proc leaf_buffers {} {
     set leaves {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -113,11 +114,49 @@ foreach entry $macro_clocks {
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation {*}[$nearest getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "%s clock from %s, leaf %s %.1f um away" [$inst getName] $root [$nearest getName] [um $best]]
     incr index
 }
+
+# the builder's clusters can span 100 um; a flop whose leaf buffer has a sibling more than 20 um nearer moves to it
+proc manhattan {inst x y} {
+    lassign [$inst getLocation] inst_x inst_y
+    return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+}
+set moved 0
+foreach leaf $leaves {
+    set siblings {}
+    foreach iterm [[[$leaf findITerm A] getNet] getITerms] {
+        set sibling [$iterm getInst]
+        if {$sibling ne $leaf && [$iterm isInputSignal] && [lsearch -exact $leaves $sibling] >= 0} {
+            lappend siblings $sibling
+        }
+    }
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set sink [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match SDF* [[$sink getMaster] getName]]} {
+            continue
+        }
+        lassign [$sink getLocation] x y
+        set best NULL
+        set best_distance [expr {[manhattan $leaf $x $y] - [ord::microns_to_dbu 20]}]
+        foreach sibling $siblings {
+            set distance [manhattan $sibling $x $y]
+            if {$distance < $best_distance} {
+                set best $sibling
+                set best_distance $distance
+            }
+        }
+        if {$best ne "NULL"} {
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            incr moved
+        }
+    }
+}
+puts "flops moved to a nearer leaf buffer: $moved"
 global_connect
 detailed_placement
 
@@ -126,7 +165,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 
-# the builder balances gated branches against the free tree only coarsely (350 to 530 ps at the slow corner),
+# the builder balances gated branches against the free tree only coarsely (385 to 530 ps at the slow corner),
 # so from the top down a branch whose sinks all arrive early gets a delay buffer, a gated branch that is all
 # late takes its clock one level higher, and a mixed branch is split into its children
 proc net_driver {net} {
@@ -268,7 +307,9 @@ proc balance_clocks {ports rounds window share} {
     puts "clock balance: $clock_delays delay buffers, $lifted branches moved up a level"
 }
 
-balance_clocks {clk ring_clk} 6 10 0.85
+# the target is the 98th percentile: a lower one leaves the late tail unbalanced, and a window under 10 ps
+# starts lifting gates back and forth
+balance_clocks {clk ring_clk} 10 10 0.98
 detailed_placement
 write_db $build_dir/5_1_tree.odb
 estimate_parasitics -placement
