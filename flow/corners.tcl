@@ -32,6 +32,10 @@ foreach {corner process} {slow SS fast FF} {
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
 
+# plain fillers of every threshold voltage, since a gap between LVT or SLVT cells takes that implant's filler;
+# decaps added after routing can break spacing to wires
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # an SDC line that matches nothing only warns in OpenSTA, so any warning while reading stops the stage
 proc read_constraints {sdc} {
     utl::teeStringBegin

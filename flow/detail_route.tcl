@@ -10,8 +10,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $report_dir/6_2_route_drc.rpt -output_maze $build_dir/6_2_maze.log \
     -drc_report_iter_step 5 -droute_end_iter 10 -save_guide_updates -verbose 1
 
-# fill every row; plain fillers only, since decaps added after routing can break spacing to wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# the routed database before fill, which make would delete with the stage's output if a later step failed
+write_db $build_dir/6_2_route_unfilled.odb
+
+# fill every row
+filler_placement $fillers
 global_connect
 check_placement -verbose
 check_antennas -report_file $report_dir/6_2_antennas.txt

@@ -53,7 +53,7 @@ if {$misses} {
     puts "eco: $rerouted nets to route again"
     global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
     detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
-    filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+    filler_placement $fillers
     global_connect
     check_placement -verbose
 } else {

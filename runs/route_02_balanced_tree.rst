@@ -64,7 +64,6 @@ passes. The cure is in the floorplan: a gap of at least one row between the
 banks of a stack.
 
 The second detailed route, with the ten-pass limit, repeated the first pass
-for pass (11,839, 2,006, 1,507, then 8 and 4 markers). It was still running
-when this record was written, so its extracted timing, the ECO stage, the
-GDS and the layout picture are not recorded here, and none of them was
-checked.
+for pass (11,839, 2,006, 1,507, then 8 and 4 markers). It was stopped
+unfinished when the session ended, so this run has no extracted timing, ECO
+stage, GDS or layout picture. The spaced floorplan was routed in route_03.

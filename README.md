@@ -68,10 +68,13 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, then the flow
-through global placement, the sign-off command's early constraint check on
-the placed database, and the floorplan check. `make signoff` rebuilds every
-result from a clean checkout and runs the whole sign-off.
+It runs the flow through global placement with the floorplan check, the
+sign-off command's lock, design, bench, coverage and mutant checks, the
+four-state simulation, and the sign-off command's early check on the placed
+database. `make signoff` rebuilds every result from a clean checkout to GDS
+and the hand-off views, then runs the whole sign-off and the project's own
+checks (scan shift, four-state, SLVT share, floorplan, clock tree, withdrawn
+shape).
 
 Tools that the project needs, all installed on the build machine: the
 `signoff` command (the project's sign-off), Yosys with read_slang,
