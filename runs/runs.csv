@@ -3,4 +3,5 @@ place_01,floorplan (failed),,,,,,,,place_01_assertions.rst
 place_02,detailed placement,-3.99,-3.99,-7.15,,,4117.7,49.7,place_02_first_placement.rst
 place_03,detailed placement,-2.19,-2.19,-7.15,,,3995.6,49.5,place_03_scan_enable_in_global.rst
 route_01,detailed route (stopped in its second pass),-9.78,-18.34,-5.75,0,10862,4741.8,50.8,route_01_stock_tree.rst
-route_02,detailed route (in progress; global route figures),-4.01,-5.75,1.21,0,4,4662.2,50.6,route_02_balanced_tree.rst
+route_02,detailed route (stopped at 4 markers; global route figures),-4.01,-5.75,1.21,0,4,4662.2,50.6,route_02_balanced_tree.rst
+route_03,detailed route (0 markers; stopped at fill; global route figures),-9.95,-29.60,0.11,0,0,4680.9,,route_03_fill_stop.rst
