@@ -13,7 +13,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/6_2_route.spef
 }
 report_stage 6_3_eco_before
-set misses [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < 0 || [sta::worst_slack_scene fast min] < 0}]
+
+# hold is repaired to 5 ps whenever it is under 3 ps, since the sign-off extraction differs from this one by a few ps
+set hold_floor 3e-12
+set misses [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < $hold_floor || [sta::worst_slack_scene fast min] < $hold_floor}]
 
 # a repair round only when something misses: cells that move or change lose their wires and are routed again
 if {$misses} {
@@ -27,10 +30,12 @@ if {$misses} {
     }
 
     remove_fillers
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
     repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
     set_dont_use [concat $dont_use *_ASAP7_75t_SL]
-    repair_timing -hold -hold_margin 2 -verbose
+    repair_timing -hold -hold_margin 5 -verbose
     set_dont_use $dont_use
     detailed_placement
 
