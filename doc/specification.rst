@@ -469,7 +469,12 @@ Clocking
 
 ``clk`` enters on the south edge in the gap west of the rule columns and is
 built as one balanced tree over the flip-flops, the clock gates and the 19
-macro clock pins, with LVT buffers and a skew goal of 30 ps. ``ring_clk``
+macro clock pins, with LVT buffers and a skew goal of 30 ps. The tree
+builder would give the SRAMs a tree of their own, clocked well before the
+flops, so their clock pins are taken off before the build and each is then
+driven by a buffer beside the nearest register leaf of its branch. A
+balancing step after the build delays every branch whose sinks all arrive
+early, against the 98th percentile of the sink arrivals at SS. ``ring_clk``
 enters on the north edge and has its own small tree. The two clocks are
 asynchronous. Every crossing goes through a synchroniser or is qualified by
 one, and its delay is bounded at 1 ns.
