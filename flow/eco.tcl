@@ -14,9 +14,25 @@ foreach corner {slow fast} {
 }
 report_stage 6_3_eco_before
 
-# hold is repaired to 5 ps whenever it is under 3 ps, since the sign-off extraction differs from this one by a few ps
-set hold_floor 3e-12
-set misses [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < $hold_floor || [sta::worst_slack_scene fast min] < $hold_floor}]
+# hold under 5 ps at either corner is mended, since the sign-off extraction differs from this one by a few ps
+set hold_floor 5
+set misses [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < $hold_floor * 1e-12
+                  || [sta::worst_slack_scene fast min] < $hold_floor * 1e-12}]
+
+# hold endpoints under the floor at either corner
+proc hold_misses {floor} {
+    set pins {}
+    foreach scene {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
+                              -slack_max $floor -sort_by_slack] {
+            set pin [get_full_name [get_property $path_end endpoint]]
+            if {[lsearch -exact $pins $pin] < 0} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
 
 # a repair round only when something misses: cells that move or change lose their wires and are routed again
 if {$misses} {
@@ -33,11 +49,48 @@ if {$misses} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
-    set_dont_use [concat $dont_use *_ASAP7_75t_SL]
-    repair_timing -hold -hold_margin 5 -verbose
-    set_dont_use $dont_use
+    if {[sta::worst_slack_scene slow max] < 0} {
+        repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
+    }
+
+    # repair_timing -hold re-estimates every net it touches without the routed parasitics, made a shift path 13 ps
+    # worse and kept 3 buffers, so each endpoint under the floor gets an RVT buffer at its pin instead,
+    # where setup leaves room for it
+    set hold_buffers 0
+    for {set round 0} {$round < 4} {incr round} {
+        set endpoints [hold_misses $hold_floor]
+        puts "eco: hold round $round, [llength $endpoints] endpoints under $hold_floor ps"
+        if {[llength $endpoints] == 0} {
+            break
+        }
+        foreach name $endpoints {
+            set pin [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {$setup < 40} {
+                puts "eco: $name left, setup slack $setup ps"
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+            incr hold_buffers
+        }
+    }
+    puts "eco: $hold_buffers hold buffers"
+
+    # only the new cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
     set rerouted 0
     foreach net [$block getNets] {
