@@ -14,17 +14,22 @@ foreach corner {slow fast} {
 }
 report_stage 6_3_eco_before
 
-# hold under 5 ps at either corner is mended, since the sign-off extraction differs from this one by a few ps
+# hold under 5 ps at either corner is mended, and under 12 ps on paths from input ports, whose budgets the
+# sign-off command derives from its own clock arrivals; both cover the few ps by which its extraction differs
 set hold_floor 5
-set misses [expr {[sta::worst_slack_scene slow max] < 0 || [sta::worst_slack_scene slow min] < $hold_floor * 1e-12
-                  || [sta::worst_slack_scene fast min] < $hold_floor * 1e-12}]
+set port_hold_floor 12
 
-# hold endpoints under the floor at either corner
-proc hold_misses {floor} {
+# hold endpoints under their floor at either corner
+proc hold_misses {} {
+    global hold_floor port_hold_floor
     set pins {}
     foreach scene {slow fast} {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
-                              -slack_max $floor -sort_by_slack] {
+                              -slack_max $port_hold_floor -sort_by_slack] {
+            set from_port [expr {[string first / [get_full_name [get_property $path_end startpoint]]] < 0}]
+            if {!$from_port && [get_property $path_end slack] >= $hold_floor} {
+                continue
+            }
             set pin [get_full_name [get_property $path_end endpoint]]
             if {[lsearch -exact $pins $pin] < 0} {
                 lappend pins $pin
@@ -34,89 +39,121 @@ proc hold_misses {floor} {
     return $pins
 }
 
-# a repair round only when something misses: cells that move or change lose their wires and are routed again
-if {$misses} {
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
-    }
-    set pins_before [dict create]
-    foreach net [$block getNets] {
-        dict set pins_before [$net getName] [llength [$net getITerms]]
-    }
-
-    remove_fillers
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    set_global_routing_layer_adjustment M2-M7 0.25
-    global_route -start_incremental
-    if {[sta::worst_slack_scene slow max] < 0} {
-        repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
-    }
-
-    # repair_timing -hold re-estimates every net it touches without the routed parasitics, made a shift path 13 ps
-    # worse and kept 3 buffers, so each endpoint under the floor gets an RVT buffer at its pin instead,
-    # where setup leaves room for it
-    set hold_buffers 0
-    for {set round 0} {$round < 4} {incr round} {
-        set endpoints [hold_misses $hold_floor]
-        puts "eco: hold round $round, [llength $endpoints] endpoints under $hold_floor ps"
-        if {[llength $endpoints] == 0} {
-            break
-        }
-        foreach name $endpoints {
-            set pin [get_pins $name]
-            set setup [get_property $pin slack_max]
-            if {$setup < 40} {
-                puts "eco: $name left, setup slack $setup ps"
-                continue
-            }
-            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-            incr hold_buffers
-        }
-    }
-    puts "eco: $hold_buffers hold buffers"
-
-    # only the new cells move
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    set rerouted 0
-    foreach net [$block getNets] {
-        set name [$net getName]
-        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set key [$inst getName]
-            if {![dict exists $before $key] || [dict get $before $key] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
-                set changed 1
-            }
-        }
-        if {$changed && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
-        }
-    }
-    puts "eco: $rerouted nets to route again"
-    global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
-    detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
-    filler_placement $fillers
-    global_connect
-    check_placement -verbose
-} else {
-    puts "eco: no misses, the routed database is final"
+# one repair round: cells that move or change lose their wires and are routed again
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# long routed nets: one buffer with 113 loads reached 364 ps at SS against the 320 ps limit
+repair_design -slew_margin 10 -cap_margin 10
+
+# clock pins over 55 ps at SS, which reach the 60 ps limit at TT: the driving buffer is upsized, by two sizes
+# for an SRAM, whose pin sits at the end of a long wire
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set upsized {}
+foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    if {[get_property $pin slew_max] <= 55} {
+        continue
+    }
+    set sink [sta::sta_to_db_pin $pin]
+    set driver NULL
+    foreach iterm [[$sink getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || [lsearch -exact $upsized $driver] >= 0} {
+        continue
+    }
+    set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+    if {$index < 0} {
+        puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ps, driven by [[$driver getMaster] getName]"
+        continue
+    }
+    set step [expr {[[[$sink getInst] getMaster] isBlock] ? 2 : 1}]
+    set master [lindex $sizes [expr {min($index + $step, [llength $sizes] - 1)}]]
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    lappend upsized $driver
+}
+puts "eco: [llength $upsized] clock buffers upsized"
+
+if {[sta::worst_slack_scene slow max] < 0} {
+    repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
+}
+
+# repair_timing -hold re-estimates every net it touches without the routed parasitics, made a shift path 13 ps
+# worse and kept 3 buffers, so each endpoint under the floor gets an RVT buffer at its pin instead,
+# where setup leaves room for it
+set hold_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+    set endpoints [hold_misses]
+    puts "eco: hold round $round, [llength $endpoints] endpoints under their floor"
+    if {[llength $endpoints] == 0} {
+        break
+    }
+    foreach name $endpoints {
+        set pin [get_pins $name]
+        set setup [get_property $pin slack_max]
+        if {$setup < 40} {
+            puts "eco: $name left, setup slack $setup ps"
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+        incr hold_buffers
+    }
+}
+puts "eco: $hold_buffers hold buffers"
+
+# only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set key [$inst getName]
+        if {![dict exists $before $key] || [dict get $before $key] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+            set changed 1
+        }
+    }
+    if {$changed && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
+detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
+filler_placement $fillers
+global_connect
+check_placement -verbose
 
 # netlist readers reject a net that shares an instance's name
 set renamed 0

@@ -1,5 +1,5 @@
-# prints the [power] sources of signoff/lairg_spd.toml: one feed point on M9 for each bump site,
-# on the strap of the bump's rail nearest to the site
+# prints the [power] sources of signoff/lairg_spd.toml: for each bump site, feed points every 2 um along the
+# strap of the bump's rail nearest to the site, over the 16 um of the bump's pad
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -43,8 +43,14 @@ foreach {net x_offset} $offsets {
                     set best $centre
                 }
             }
-            lappend points [format {["M9", %.3f, %.3f]} $best $y]
+            for {set along -8.0} {$along <= 8.0} {set along [expr {$along + 2.0}]} {
+                lappend points [format {["M9", %.3f, %.3f]} $best [expr {$y + $along}]]
+            }
         }
     }
-    puts "sources.$net = \[[join $points {, }]\]"
+    puts "sources.$net = \["
+    foreach point $points {
+        puts "    $point,"
+    }
+    puts "\]"
 }
