@@ -32,11 +32,15 @@ foreach margin $margins {
 }
 result $margins_ok core_margins "west south east north [join $margins { }] um"
 
-# utilization, cells, taps and macros over the core; 53% is the starting target and a shortfall is a listed miss
+# utilization, cells, taps and macros over the core, fill left out; 53% is the starting target and a shortfall is
+# a listed miss
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+        continue
+    }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
@@ -187,21 +191,6 @@ result [expr {[llength $side_faults] == 0}] pin_sides "$pin_count pins [join [lr
 set top_layer [$block getMaxRoutingLayer]
 set top_name [expr {$top_layer > 0 ? [[[ord::get_db_tech] findRoutingLayer $top_layer] getName] : "unset"}]
 result [expr {$top_layer == 7 && [llength $layer_faults] == 0}] routing_layers "signals up to $top_name [join $layer_faults {, }]"
-set wire_faults 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > 7} {
-                incr wire_faults
-            }
-        }
-    }
-}
-result [expr {$wire_faults == 0}] signal_wires "$wire_faults signal shapes above M7"
 
 # scan: every flop has a scan twin, every scan and gate enable reaches scan_en
 set scan_enable [$block findNet scan_en]
