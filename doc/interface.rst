@@ -205,3 +205,8 @@ and writes no table. Chains 0 to 14 are on ``clk`` and chain 15 on
 ``ring_clk``. The scan flops have an inverting output, so the bit at
 ``scan_out`` may be the inverse of the bit shifted in, as the chain's
 netlist gives it.
+
+The targets give no budget for the scan ports. In ``shift`` mode each
+``scan_in`` and ``scan_out`` has 5 ns outside the block, half the shift
+period. In functional mode the chains are idle, and chains 0 to 14 are held
+to 0.5 ns outside the block and chain 15 to 5 ns.
