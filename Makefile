@@ -38,7 +38,7 @@ global-route: $(BUILD_DIR)/6_1_global_route.odb
 detail-route: $(BUILD_DIR)/6_2_route.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
-handoff: $(HANDOFF_DIR)/stamp
+handoff: $(STAMP_DIR)/handoff
 
 # checks on every landing
 ci: ci-flow
@@ -140,7 +140,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
 	klayout -b -r flow/gds.py > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_final_gds.log; exit 1; }
 
 # hand-off views: one session for each corner, so that no view takes another corner's delays
-$(HANDOFF_DIR)/stamp: $(BUILD_DIR)/6_final.gds flow/handoff.tcl flow/handoff_corner.tcl $(SDC_FUNC)
+$(STAMP_DIR)/handoff: $(BUILD_DIR)/6_final.gds flow/handoff.tcl flow/handoff_corner.tcl $(SDC_FUNC)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/handoff.tcl > $(LOG_DIR)/7_handoff.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff.log; exit 1; }
 	for corner in SS TT FF; do \
