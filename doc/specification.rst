@@ -544,7 +544,9 @@ that also reach the macros' M4 supply pins, and a mesh on M8 and M9 fed at
 the chip's bump sites. The static drop is held to 2% of the supply on each
 rail, taking 2 mW for every macro on top of the workload's power. The
 chip's bumps are assumed on a 50 um grid for each rail, with the VDD and
-VSS grids 25 um apart, and each bump feeds the M9 strap of its rail nearest
-to it. The sign-off configuration lists these feed points. Logic is
+VSS grids 25 um apart (VSS at x = 0, 50, 100 um and VDD at x = 25, 75,
+125 um, in rows at y = 25, 75 and 125 um), and each bump's 16 um pad sits on
+the M9 strap of its rail nearest to it. The sign-off configuration lists
+feed points every 2 um along that strap under each pad. Logic is
 mapped to LVT and RVT cells, and SLVT cells are used only by timing repair,
 for at most 35% of the cells.

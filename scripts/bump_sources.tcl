@@ -6,9 +6,10 @@ set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 
-# bump sites, each rail on its own 50 um grid, the two grids 25 um apart
+# bump sites, each rail on its own 50 um grid, the two grids 25 um apart: VSS at x = 0, 50, 100 um and VDD at
+# x = 25, 75, 125 um, rows at y = 25, 75, 125 um; a site on the die edge feeds the strap nearest to it
 set pitch 50.0
-set offsets {VDD 25.0 VSS 50.0}
+set offsets {VDD 25.0 VSS 0.0}
 
 foreach {net x_offset} $offsets {
     set straps {}
