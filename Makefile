@@ -157,11 +157,12 @@ FORCE:
 # whole sign-off from a clean checkout: every stage to GDS and the hand-off views, the sign-off
 # command, then the project's own checks; each check runs even when an earlier one fails
 SIGNOFF_OUT := build/signoff/$(DESIGN)
-
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff: gds handoff
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/fourstate.sh build/checks/fourstate || status=1; \
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/checks/scan_shift || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_slvt.tcl || status=1; \
