@@ -73,8 +73,11 @@ final extraction read:
 
 signoff_01 judged this layout. Its failures led to the third form of the
 stage (commit 25e9e5f), which also runs ``repair_design`` on the routed
-nets and upsizes the driver of every clock pin over 55 ps at SS; signoff_02
-judges that layout.
+nets (5 slew misses, 8 buffers and 1 resized cell) and upsizes the driver
+of every clock pin over 55 ps at SS (13 buffers). It then took 307 hold
+buffers, routed 313 nets again (28 markers after the second pass, none
+after the third), and read SS setup +1.49 ps, SS hold +5.05 ps and FF hold
++5.01 ps with 31,267 cells and 4,709.4 um2. signoff_02 judges that layout.
 
 .. table:: Figures at SS (setup) and FF (hold), route_04
 
@@ -82,13 +85,13 @@ judges that layout.
    item                    global route    routed           ECO, 317         ECO with slew
                                                             buffers          repair
    ======================  ==============  ===============  ===============  ===============
-   setup WNS               -3.0 ps         +1.5 ps          +1.5 ps          see signoff_02
-   hold WNS, SS / FF       +3.7 / +1.6     -16.2 / -12.2    +8.3 / +5.0      see signoff_02
-   standard cells          30,952          30,952           31,269
-   cell area               4,684.1 um2     4,684.1 um2      4,707.2 um2
-   router markers                          0                0
+   setup WNS               -3.0 ps         +1.5 ps          +1.5 ps          +1.5 ps
+   hold WNS, SS / FF       +3.7 / +1.6     -16.2 / -12.2    +8.3 / +5.0      +5.1 / +5.0
+   standard cells          30,952          30,952           31,269           31,267
+   cell area               4,684.1 um2     4,684.1 um2      4,707.2 um2      4,709.4 um2
+   router markers                          0                0                0
    ======================  ==============  ===============  ===============  ===============
 
-The layout picture ``runs/lairg_spd_route.png`` is the ECO stage's
-``6_final.png`` of this run, reduced to 700 pixels with ImageMagick's
+The layout picture ``runs/lairg_spd_route.png`` is the last ECO stage's
+``6_final.png``, reduced to 700 pixels with ImageMagick's
 ``convert -resize 700x -colors 64``.

@@ -5,3 +5,6 @@ place_03,detailed placement,-2.19,-2.19,-7.15,,,3995.6,49.5,place_03_scan_enable
 route_01,detailed route (stopped in its second pass),-9.78,-18.34,-5.75,0,10862,4741.8,50.8,route_01_stock_tree.rst
 route_02,detailed route (stopped at 4 markers; global route figures),-4.01,-5.75,1.21,0,4,4662.2,50.6,route_02_balanced_tree.rst
 route_03,detailed route (0 markers; stopped at fill; global route figures),-9.95,-29.60,0.11,0,0,4680.9,,route_03_fill_stop.rst
+route_04,detailed route (0 markers); routed extraction before the ECO stage,1.49,0.00,-16.18,0,0,4684.1,,route_04_routed.rst
+signoff_01,GDS and whole sign-off; ECO stage with 317 hold buffers,0.77,0.00,-3.29,0,736,4707.2,50.7,signoff_01.rst
+signoff_02,GDS and whole sign-off; ECO stage with slew repair and 307 hold buffers,0.68,0.00,0.09,0,736,4709.4,50.7,signoff_02.rst

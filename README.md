@@ -8,37 +8,40 @@ cycles later. Tables are written over the line card's 100 MHz register ring.
 The block is one flat level, `lairg_spd`, in ASAP7 at 1.0 GHz, with 19 SRAM
 macros. It is not signed off.
 
-![Placed block: tree banks at the west, the three pairs of rule columns, the policy table at the east](runs/lairg_spd_place.png)
+![Routed block: tree banks at the west, the three pairs of rule columns, the policy table at the east](runs/lairg_spd_route.png)
 
 ## Targets and results
 
-Figures are from the run named in each row: `function_01` is the CI run of
-commit 974a4cc, `place_03` the placement of commit 414e6d3, `route_02` the
-clock tree and routing of commit 65e8284 (records in `runs/`). Timing at placement uses ideal clocks and estimated wires, and
-every SRAM figure rests on the kit's typical-only fakeram views with a 10%
-derate, so those rows are estimates. Nothing is signed off yet, and
-`signoff/pending` lists every open item. The RTL is frozen at commit 9f15eeb
-(`runs/rtl_freeze.rst`).
+Figures are from the run named in each row (records in `runs/`):
+`signoff_02` is the whole sign-off run of commit 2dc3346 on the layout that
+`make signoff` built (`route_04` with its last ECO stage), `place_03` the
+placement of commit 414e6d3 and `synth_01` the trial synthesis. Every
+timing, power and drop figure rests on the kit's typical-only SRAM views
+with a 10% derate, so those figures are estimates. The block is not signed
+off: `signoff_02` failed the DRC deck and the VSS drop, and
+`signoff/pending` lists every open item. The RTL is frozen at commit
+9f15eeb (`runs/rtl_freeze.rst`).
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | WNS -4.0 ps, TNS -5.8 ps at global route (estimate) | route_02 | open: detailed route not finished |
-| hold at SS and FF | 8 ps uncertainty | +1.2 ps at FF at global route, after 4,408 hold buffers | route_02 | open |
-| clock skew goal | 30 ps | clk sinks 406 to 498 ps at SS after balancing | route_02 | miss |
-| ring clock | 100 MHz, 300 ps uncertainty | within the WNS above, no separate figure | route_02 | open |
-| scan shift | 100 MHz, 16 chains | 15 chains of 431 or 432 clk flops, 1 of 75 ring_clk flops; shift simulation passed on a scratch build | route_01, checks | open: not run on the final layout |
-| latency | fixed, at most 24 | 23 in every result of every run | function_01 | met in RTL |
-| throughput | one key every two cycles | 2.0 cycles per key, sustained | function_01 | met in RTL |
-| coverage | 90% of lines and branches | 100% and 100% | function_01 | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | function_01 | met |
-| outline | twice as wide as tall | 344 x 172 um die, 342 x 170 um core | place_03 | met |
-| starting utilization | 53% | 49.5% | place_03 | miss: the netlist is smaller than planned |
-| cells | about 48,000 | 22,252 at synthesis, 23,790 placed | synth_01, place_03 | below plan |
-| SRAM macros | at most 24, no withdrawn shape | 19 | synth_01 | met |
-| Vt mix | SLVT at most 35% of cells | 0.5% | route_02 | met at global route |
-| static IR drop | at most 2% per rail, 2 mW per macro | VDD 1.22%, VSS 1.39% (estimate, default activity) | place_03 | estimate |
-| routing | signals M1 to M7, power M8 and M9, no violation | no overflow at global route; 4 markers left by detailed route where the tree banks of a stack abut, now two rows apart in the floorplan but not yet routed again | route_02 | open |
-| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained, early check passes | function_01 | open: no sign-off timing yet |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | setup slack +0.7 ps at SS, func and shift | signoff_02 | met (estimate) |
+| hold at SS and FF | 8 ps uncertainty | hold slack +2.2 ps at SS, +0.09 ps at FF | signoff_02 | met (estimate), thin margin listed |
+| clock skew goal | 30 ps | clk 386 to 442 ps at SS (56 ps), 227 to 268 ps at FF (42 ps) | signoff_02 | miss |
+| ring clock | 100 MHz, 300 ps uncertainty | within the slack above | signoff_02 | met |
+| scan shift | 100 MHz, 16 chains | 15 chains of 431 or 432 clk flops, 1 of 75 ring_clk flops; shift mode timed, shift simulation through all chains passed | signoff_02 | met |
+| latency | fixed, at most 24 | 23 in every result, on RTL and netlists | signoff_02 | met |
+| throughput | one key every two cycles | 2.0 cycles per key, sustained | signoff_02 | met |
+| coverage | 90% of lines and branches | 100% and 100% | signoff_02 | met |
+| mutants | 85% of 30, 70% of 20 in control | 96.7% and 100% | signoff_02 | met |
+| outline | twice as wide as tall | 344 x 172 um die, 342 x 170 um core | signoff_02 | met |
+| starting utilization | 53% | 49.5% placed, 50.7% routed | place_03, signoff_02 | miss: the netlist is smaller than planned |
+| cells | about 48,000 | 22,233 at synthesis, 31,267 routed | signoff_02 | below plan |
+| SRAM macros | at most 24, no withdrawn shape | 19; no 256x256 in any hand-off view | signoff_02 | met |
+| Vt mix | SLVT at most 35% of cells | 0.4% | signoff_02 | met |
+| static IR drop | at most 2% per rail, 2 mW per macro | VDD within 2%, VSS 2.36% (bump sites on a 50 um grid) | signoff_02 | miss on VSS |
+| routing | signals M1 to M7, power M8 and M9 | no router marker, no open or short; deck: 476 M4.S.2 and 260 M4.W.5 markers at the SRAM pins | signoff_02 | miss (DRC) |
+| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained and met in the sign-off timing | signoff_02 | met |
+| power | workload at 1 GHz | 110.5 mW, 91.8 mW of it in the SRAMs | signoff_02 | estimate |
 
 ## Memory map
 
