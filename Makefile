@@ -18,6 +18,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 KIT_LISTING = $(shell find $(FLOW_HOME)/platforms/asap7 -type f -printf '%s %p\n' | sort | sha256sum | cut -c1-16)
 YOSYS_VERSION = $(shell yosys -V | tr -c 'a-zA-Z0-9.+\n' _)
 OPENROAD_VERSION = $(shell openroad -version | tr -c 'a-zA-Z0-9.+\n' _)
+KLAYOUT_VERSION = $(shell klayout -v | tr -c 'a-zA-Z0-9.+\n' _)
 
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
@@ -136,11 +137,17 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+$(STAMP_DIR)/gds: FORCE $(BUILD_DIR)/6_final.odb
+	@flow/stamp.sh $@ flow/gds.py $(BUILD_DIR)/6_final.def "klayout=$(KLAYOUT_VERSION)"
+
+$(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 	klayout -b -r flow/gds.py > $(LOG_DIR)/6_final_gds.log 2>&1 || { tail -30 $(LOG_DIR)/6_final_gds.log; exit 1; }
 
 # hand-off views: one session for each corner, so that no view takes another corner's delays
-$(STAMP_DIR)/handoff: $(BUILD_DIR)/6_final.gds flow/handoff.tcl flow/handoff_corner.tcl $(SDC_FUNC)
+$(STAMP_DIR)/handoff_inputs: FORCE $(BUILD_DIR)/6_final.gds
+	@flow/stamp.sh $@ flow/handoff.tcl flow/handoff_corner.tcl flow/corners.tcl $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) "openroad=$(OPENROAD_VERSION)"
+
+$(STAMP_DIR)/handoff: $(STAMP_DIR)/handoff_inputs
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/handoff.tcl > $(LOG_DIR)/7_handoff.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff.log; exit 1; }
 	for corner in SS TT FF; do \
