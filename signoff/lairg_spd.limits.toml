@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 48000
 
 [limits]
 ir_drop_pct = 2.0
@@ -84,3 +84,9 @@ max = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# outline at 53% starting utilization of the netlist synthesized at the RTL freeze
+# (27,351 um2 of cells and macros): core 322.3 x 160.1 um, die 324.3 x 162.1 um with 1 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 52574
