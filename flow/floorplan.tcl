@@ -17,10 +17,15 @@ proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
 }
 
-# outline, twice as wide as tall
-set die_width 344.0
-set die_height 172.0
-set margin 1.0
+# outline, twice as wide as tall: the smallest core that holds two 84 um rows of rule macros, in whole rows;
+# the margin is four rows, since rows start on the 0.27 um grid from the die's edge
+set row_height 0.27
+set rule_height 84.0
+set row_gap 0.048
+set margin [expr {4 * $row_height}]
+set core_height [expr {ceil((2 * $rule_height + $row_gap) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width [expr {2 * $die_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -39,9 +44,9 @@ set site_width 0.054
 # zones west to east, as offsets from the core's west edge
 set key_zone 15.0
 set tree_zone 75.0
-set gap_zone 10.0
+set gap_zone 8.2
 set rule_zone 176.0
-set merge_zone 25.0
+set merge_zone 23.2
 set tree_west [expr {$core_left + $key_zone}]
 set tree_east [expr {$tree_west + $tree_zone}]
 set rule_west [expr {$tree_east + $gap_zone}]
@@ -109,11 +114,10 @@ dict for {level inst} $tree_banks {
 # rule columns: one pair for each part, pins facing the channel between them
 # lanes 0 and 1 take the south row, lanes 2 and 3 the north row, the even lane in the west column
 set rule_width 16.72
-set rule_height 84.0
 set pair_gap 5.0
 set channel [expr {($rule_zone - 2 * $pair_gap - 6 * $rule_width) / 3.0}]
 set pair_pitch [expr {2 * $rule_width + $channel + $pair_gap}]
-set north_row [expr {$row_top - $rule_height - 0.048}]
+set north_row [expr {$row_top - $rule_height - $row_gap}]
 set part_index [dict create a 0 b 1 c 2]
 dict for {key inst} $rule_macros {
     set part [string index $key 0]

@@ -20,7 +20,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-result [expr {$die_width == 344.0 && $die_height == 172.0}] die [format "%.3f x %.3f um" $die_width $die_height]
+result [expr {abs($die_width - 340.74) < 0.001 && abs($die_height - 170.37) < 0.001}] die [format "%.3f x %.3f um" $die_width $die_height]
 result [expr {abs($die_width / $die_height - 2.0) < 1e-6}] aspect [format "%.3f" [expr {$die_width / $die_height}]]
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
                   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
@@ -59,9 +59,9 @@ proc zone {from to} {
     return [list [expr {$core_left + $from - 0.1}] [expr {$core_left + $to + 0.1}]]
 }
 set tree_zone [zone 15 90]
-set gap_zone [zone 90 100]
-set rule_pairs [dict create a [zone 100 155.35] b [zone 160.35 215.65] c [zone 220.65 276]]
-set policy_zone [zone 301 342]
+set gap_zone [zone 90 98.2]
+set rule_pairs [dict create a [zone 98.2 153.55] b [zone 158.55 213.85] c [zone 218.85 274.2]]
+set policy_zone [zone 297.4 338.4]
 
 # macros: orientation, zone, and the side their pins face
 set macro_count 0
