@@ -434,10 +434,13 @@ are stitched after placement.
 Floorplan
 ---------
 
-The die is 344 x 172 um, twice as wide as tall, with a core of 342 x 170 um
-and 1 um margins. The core is set by the tallest macro, the 166.6 um policy
-table, and by the two 84 um rows of rule macros (168 um). Every macro can
-only be flipped, never turned, in a FinFET process.
+The die is 340.74 x 170.37 um, twice as wide as tall, with a core of
+338.58 x 168.21 um and margins of 1.08 um, four rows, since rows start on the
+0.27 um row grid from the die's edge. The core height is set by the two
+84 um rows of rule macros and the 0.048 um between them, 168.05 um, rounded
+up to 623 whole rows. The 166.6 um policy table fits under it. Every macro
+can only be flipped, never turned, in a FinFET process, so no smaller
+outline holds the rule columns.
 
 .. table:: Zones, west to east
 
@@ -450,16 +453,16 @@ only be flipped, never turned, in a FinFET process.
                               within a stack, level logic and key
                               stages in the channel between; ring logic, write
                               assembler and node holding register above the stacks
-   gap               10 um    key field buses turn east; clock pin on the south edge
+   gap               8.2 um   key field buses turn east; clock pin on the south edge
    rules             176 um   part A, B and C column pairs facing 22 um channels,
                               5 um between pairs, rows at the north and south edges
-   merge             25 um    lane merge, first-match choice, policy address,
+   merge             23.2 um  lane merge, first-match choice, policy address,
                               policy holding register
    policy, result    41 um    policy table upright with its pins facing west;
                               result registers and output buffers
    ================  =======  =======================================================
 
-The zones add up to the 342 um core. Horizontal wires cross the macro
+The zones add up to the 338.6 um core, with 20.7 um east of the policy table. Horizontal wires cross the macro
 columns on M5 to M7, since the macros block M1 to M4. The key field buses,
 the lane results and the rule holding register's data are the main
 crossings, about 400 tracks against some 2,600 that M6 offers over a column.
@@ -497,16 +500,18 @@ Outline and utilization
 
 The macros cover 24,454 um2: six 16.72 x 42 um tree banks (4,213 um2),
 twelve 16.72 x 84 um rule macros (16,854 um2) and the 20.33 x 166.6 um policy
-table (3,387 um2). The core of 342 x 170 um holds 58,140 um2, so the 53%
-starting utilization needs 6,360 um2 of standard cells, about 48,000 cells
-at 0.133 um2 each. A smaller netlist keeps the 344 x 172 um die, and its
-utilization is then a listed miss with its figure. No logic is added and no
-macro is turned to reach 53%.
+table (3,387 um2). At the RTL freeze the synthesized cells and the macros
+cover 27,351 um2, which at 53% starting utilization would need a core of
+322.3 x 160.1 um and a die of 324.3 x 162.1 um (52,574 um2). That core is
+lower than the policy table and than the two rows of rule macros, so the
+outline is the smallest one that the macros allow, 58,052 um2 of die, and
+the utilization and the die area are listed misses with their figures. No
+logic is added and no macro is turned to reach 53%.
 
 The trial netlist is smaller than planned: 22,252 cells at synthesis and
 about 24,300 with taps and repair buffers after placement, with 4,118 um2 of
 standard cells. The corrected planned size is therefore about 24,000 cells,
-and the starting utilization is 49.7% rather than 53% (runs/ names the run).
+and the size ceiling of the sign-off limits, 48,000 cells, is twice that.
 The plan's figure of 48,000 assumed far more logic per rule lane than the
 column structure needs, since each column reduces its 512 macro bits to a
 few bits a lane next to the macros.
@@ -539,14 +544,49 @@ clocks run at 10 ns with 30 ps and 8 ps.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Signals use M1 to M7. The grid has rails on M1 and M2, straps on M5 and M6
-that also reach the macros' M4 supply pins, and a mesh on M8 and M9 fed at
-the chip's bump sites. The static drop is held to 2% of the supply on each
-rail, taking 2 mW for every macro on top of the workload's power. The
-chip's bumps are assumed on a 50 um grid for each rail, with the VDD and
-VSS grids 25 um apart (VSS at x = 0, 50, 100 um and VDD at x = 25, 75,
-125 um, in rows at y = 25, 75 and 125 um), and each bump's 16 um pad sits on
-the M9 strap of its rail nearest to it. The sign-off configuration lists
-feed points every 2 um along that strap under each pad. Logic is
+Signals use M1 to M7, and M8 and M9 carry only the supplies. The static drop
+is held to 2% of the supply on each rail, taking 2 mW for every macro on top
+of the workload's power. The chip's bumps are assumed on a 50 um grid for
+each rail, with the VDD and VSS grids 25 um apart (VSS at x = 0, 50, 100 um
+and VDD at x = 25, 75, 125 um, in rows at y = 25, 75 and 125 um). Each
+bump's 16 um pad lies over the M9 straps of its rail beneath it, and the
+sign-off configuration lists feed points every 2 um along each of them under
+the pad.
+
+The grid is sized from the current that it carries. The workload draws
+110.5 mW at 0.7 V (signoff_02), 91.8 mW of it in the 19 macros at about
+4.8 mW each, so each rail carries 158 mA through its 21 bumps, and 2% of the
+supply is 14 mV. Spread over the die that is 2.7 uA/um2. A tree bank draws
+about 9.8 uA/um2 and a rule macro 4.9 uA/um2, the logic between them well
+under 1 uA/um2. The drop along each layer is estimated for a strap that
+collects a uniform current density J over its share of the area, and the
+sheet resistances are those of the extraction, 0.40 ohm a square on M7 to M9
+and 0.38 on M6.
+
+.. table:: Supply grid
+
+   =====  ==========  =========  ==============  =============================  ==========
+   layer  direction   width      pitch per rail  carries current               drop at J
+   =====  ==========  =========  ==============  =============================  ==========
+   M9     vertical    4 x 2 um   50 um           along a bump column, 37 um     4.8 mV
+                                                 from the top pads to the edge
+   M8     horizontal  1.8 um     6.0 um          up to 25 um sideways to the    1.1 mV
+                                                 M9 of its rail
+   M7     vertical    0.544 um   10.8 um         up to 3 um to an M8 strap      0.1 mV
+   M6     horizontal  0.288 um   5.4 um          up to 5.4 um to an M7 strap    0.3 mV
+   M5     vertical    0.12 um    5.4 um          into the macros' M4 pins       small
+   M1, 2  rails       0.018 um   0.54 um         the cells' current             small
+   =====  ==========  =========  ==============  =============================  ==========
+
+Each M9 column is a bundle of four 2 um straps, 5 um apart and centred on its
+bump column, since the deck allows no M9 or M8 wire wider than 2 um. The VSS
+column at the west edge keeps three straps between the core's edge and the
+first VDD bundle. The sum at the average density, about 6.5 mV or 0.9%, falls
+midway between two columns of a rail at the north edge, and it roughly
+doubles over the tree banks and the rule macros, which leaves the drop under
+the 2% limit. The M9 bundles cover a third of the die and the M8 straps 60%,
+which no signal needs, and the M7 straps take 10% of that layer.
+
+Logic is
 mapped to LVT and RVT cells, and SLVT cells are used only by timing repair,
 for at most 35% of the cells.
