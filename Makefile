@@ -124,14 +124,14 @@ $(BUILD_DIR)/6_1_global_route.odb: $(STAMP_DIR)/global_route
 	$(OPENROAD) flow/global_route.tcl > $(LOG_DIR)/6_1_global_route.log 2>&1 || { tail -30 $(LOG_DIR)/6_1_global_route.log; exit 1; }
 
 $(STAMP_DIR)/detail_route: FORCE $(BUILD_DIR)/6_1_global_route.odb
-	@flow/stamp.sh $@ flow/detail_route.tcl flow/corners.tcl $(BUILD_DIR)/6_1_global_route.odb $(SDC_FUNC)
+	@flow/stamp.sh $@ flow/detail_route.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_1_global_route.odb $(SDC_FUNC)
 
 $(BUILD_DIR)/6_2_route.odb: $(STAMP_DIR)/detail_route
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/6_2_route.log 2>&1 || { tail -30 $(LOG_DIR)/6_2_route.log; exit 1; }
 
 $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
-	@flow/stamp.sh $@ flow/eco.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
+	@flow/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
 
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)

@@ -42,10 +42,10 @@ report_design_area
 write_db $build_dir/6_2_route.odb
 
 # routed timing from extracted parasitics, after the database is written since extraction drops the router's patches
+source [file dirname [info script]]/parasitics.tcl
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_2_route.spef
+extract_routed_parasitics $build_dir/6_2_route.spef
 report_stage 6_2_route

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/parasitics.tcl
 
 read_db $build_dir/6_2_route.odb
 set_dont_use $dont_use
@@ -170,7 +171,7 @@ puts "eco: $renamed nets renamed"
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_parasitics $build_dir/6_final.spef
 report_stage 6_final
 report_clock_skew -setup -scenes slow > $report_dir/6_final_clocks.txt
 report_clock_skew -hold -scenes fast >> $report_dir/6_final_clocks.txt
