@@ -172,6 +172,8 @@ signoff: gds handoff
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	scripts/fourstate.sh build/checks/fourstate || status=1; \
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/checks/scan_shift || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb DRC_MARKERS=$(SIGNOFF_OUT)/drc/violations.txt \
+	    $(OPENROAD) scripts/check_sram_pin_markers.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_slvt.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
