@@ -145,7 +145,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 
 # hand-off views: one session for each corner, so that no view takes another corner's delays
 $(STAMP_DIR)/handoff_inputs: FORCE $(BUILD_DIR)/6_final.gds
-	@flow/stamp.sh $@ flow/handoff.tcl flow/handoff_corner.tcl flow/corners.tcl $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) "openroad=$(OPENROAD_VERSION)"
+	@flow/stamp.sh $@ flow/handoff.tcl flow/handoff_corner.tcl flow/setup_release.sh $(PLATFORM_DIR)/release.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) "openroad=$(OPENROAD_VERSION)"
 
 $(STAMP_DIR)/handoff: $(STAMP_DIR)/handoff_inputs
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
@@ -153,7 +153,7 @@ $(STAMP_DIR)/handoff: $(STAMP_DIR)/handoff_inputs
 	for corner in SS TT FF; do \
 		HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_corner.tcl > $(LOG_DIR)/7_handoff_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff_$$corner.log; exit 1; }; \
 	done
-	cp $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) flow/setup_release.sh $(HANDOFF_DIR)/
 	touch $@
 
 clean:
@@ -174,6 +174,10 @@ signoff: gds handoff
 	scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/checks/scan_shift || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb DRC_MARKERS=$(SIGNOFF_OUT)/drc/violations.txt \
 	    $(OPENROAD) scripts/check_sram_pin_markers.tcl || status=1; \
+	for corner in SS TT FF; do \
+		CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
+		CHECK_LIBERTY=$(HANDOFF_DIR)/lairg_spd_$$corner.lib $(OPENROAD) scripts/compare_port_timing.tcl || status=1; \
+	done; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_slvt.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \

@@ -23,6 +23,9 @@ for view in "$@"; do
         hits=$(strings "$view" | grep -c "$shape")
     elif [[ "$view" == *.gz ]]; then
         hits=$(zcat "$view" | grep -c "$shape")
+    elif [[ "$(basename "$view")" == setup_release.sh ]]; then
+        # the release set-up script names the shape once, in the line that sets what it removes
+        hits=$(grep -v '^withdrawn=' "$view" | grep -c "$shape")
     else
         hits=$(grep -c "$shape" "$view")
     fi

@@ -1,0 +1,353 @@
+Lairg-SPD integration
+=====================
+
+The line-card crypto ASIC places four Lairg-SPD slices, one for each 200G of
+ports. Each slice is the flat hard block ``lairg_spd`` in ASAP7. The packet
+parser abuts its west edge and delivers keys, the crypto scheduler takes
+results across a channel at its east edge, and the register ring passes
+through its north edge from one slice to the next. Clock, reset and scan
+enter at the south edge. The function and the ports are specified in
+"Lairg-SPD specification" and "Lairg-SPD interface".
+
+Every figure below names the run that made it. signoff_02 is the whole
+sign-off run of commit 2dc3346 on the layout that the flow built, and
+handoff_01 is the hand-off view set of that layout with its port timing
+comparison. The block is not signed off, and the items still open are
+listed at the end. Every timing, power and drop figure rests on the kit's
+SRAM models, which have a typical view only and are read at every corner
+with a 10 % derate, so these figures are estimates.
+
+Outline and macros
+------------------
+
+The layout of signoff_02, from which the present views were made, is a
+rectangle of 344 x 172 um with a core of 342 x 170 um inside 1 um margins.
+The floorplan has since been narrowed to the smallest outline that the
+macros allow, 340.74 x 170.37 um with 1.08 um margins, as the
+specification's Floorplan section derives. No sign-off run has judged that
+outline yet, and its macro and pin positions will differ from the ones
+below. The abstract obstructs M1 to M7 over the whole outline, so no chip
+wire on those layers may cross the block. M8 and M9 hold the block's supply
+grid, which the abstract gives as ``VDD`` and ``VSS`` pins on every strap,
+and carry no block signal.
+
+The 19 SRAM macros stand in columns from west to east, as the
+specification's floorplan section describes. The macros can only be
+flipped, never turned. Each macro keeps a 1 um keep-out that holds no
+standard-cell row, and the rows are also removed in the gaps between the
+rule column pairs and above the policy table.
+
+.. table:: Macro placement (signoff_02), lower-left corner in um
+
+   ===================  ====================  =======  =====================  =============  ===========
+   macros               master                x        y                      size           orientation
+   ===================  ====================  =======  =====================  =============  ===========
+   tree levels 1, 3, 5  ``fakeram_256x64``    16.038   1.104, 43.632, 86.160  16.72 x 42     mirrored
+   tree levels 2, 4, 6  ``fakeram_256x64``    74.304   1.104, 43.632, 86.160  16.72 x 42     upright
+   ``rule_a`` 0 and 2   ``fakeram_256x128``   101.034  1.104, 86.880          16.72 x 84     mirrored
+   ``rule_a`` 1 and 3   ``fakeram_256x128``   139.644  1.104, 86.880          16.72 x 84     upright
+   ``rule_b`` 0 and 2   ``fakeram_256x128``   161.352  1.104, 86.880          16.72 x 84     mirrored
+   ``rule_b`` 1 and 3   ``fakeram_256x128``   199.962  1.104, 86.880          16.72 x 84     upright
+   ``rule_c`` 0 and 2   ``fakeram_256x128``   221.670  1.104, 86.880          16.72 x 84     mirrored
+   ``rule_c`` 1 and 3   ``fakeram_256x128``   260.280  1.104, 86.880          16.72 x 84     upright
+   policy table         ``fakeram7_2048x39``  302.022  1.104                  20.33 x 166.6  upright
+   ===================  ====================  =======  =====================  =============  ===========
+
+A mirrored macro is flipped about its vertical axis (MY), so that its pins
+face east. The south row of rule macros holds lanes 0 and 1 and the north
+row lanes 2 and 3.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.192 x 0.024 um that touches the die
+edge, 0.192 um deep into the block. The positions are pin centres along the
+edge, from the south-west corner (signoff_02).
+
+.. table:: Pin map
+
+   ======  =================================================  =====  ===================  ==============================
+   edge    ports, in order                                    layer  span along the edge  neighbour
+   ======  =================================================  =====  ===================  ==============================
+   west    ``key_data[0]`` to ``[319]``, ``key_valid``,       M4     y = 2.36 to 169.64   packet parser, abutted
+           ``key_ready``
+   east    ``result_data[0]`` to ``[55]``, ``result_valid``   M4     y = 3.56 to 168.44   crypto scheduler, across the
+                                                                                          channel
+   north   ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,   M5     x = 16.52 to 90.54   the ring's previous and next
+           ``ring_in_sop``, ``ring_in_data[0]`` to ``[31]``,                              slices
+           ``ring_node_id[0]`` to ``[7]``,
+           ``ring_out_valid``, ``ring_out_sop``,
+           ``ring_out_data[0]`` to ``[31]``
+   south   ``scan_en``, ``scan_in[0]`` to ``[15]``,           M5     x = 35.34 to 71.72   chip test controller
+           ``scan_out[0]`` to ``[15]``
+   south   ``rst_n``, ``clk``                                 M5     x = 93.52 and 98.51  chip reset and clock
+   ======  =================================================  =====  ===================  ==============================
+
+The west pins are about 0.52 um apart, so the parser's key pins must meet
+them one for one at the abutting edge. ``ring_node_id`` is a strap that
+gives each slice its own ring address. It must be stable before
+``ring_rst_n`` rises and for as long as the ring is in use.
+
+Port timing
+-----------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the block's registers, and the least delay outside is 0 ps. The
+sign-off drives every input with a ``BUFx2_ASAP7_75t_R`` and loads every
+output with 2 fF, except ``result_*`` with 8 fF and ``ring_out_*`` with
+4 fF. The slack is what the block leaves inside the budget, the worst over
+every path of the port group. Setup binds at SS and hold at FF, which are
+the worst of the three corners for every group. The figures were timed in
+handoff_01 on the layout, parasitics and constraints of signoff_02, and
+equal signoff_02's own wherever its timing report holds the group's worst
+path.
+
+.. table:: Port budgets and slack (signoff_02 layout, handoff_01 timing, estimates)
+
+   ===============================  ====================  =============  ==============
+   ports                            budget outside        setup at SS    hold at FF
+   ===============================  ====================  =============  ==============
+   ``key_data``                     400 ps input          309.1 ps       4.1 ps
+   ``key_valid``                    400 ps input          109.7 ps       8.9 ps
+   ``key_ready``                    450 ps output         325.0 ps       85.4 ps
+   ``result_data``                  520 ps output         250.6 ps       32.3 ps
+   ``result_valid``                 520 ps output         202.0 ps       103.3 ps
+   ``ring_in_data``                 4.5 ns input          5056.1 ps      11.5 ps
+   ``ring_in_valid``                4.5 ns input          5030.2 ps      19.2 ps
+   ``ring_in_sop``                  4.5 ns input          5033.0 ps      20.2 ps
+   ``ring_node_id``                 4.5 ns input          4671.8 ps      43.9 ps
+   ``ring_out_data``                4.5 ns output         4969.9 ps      56.0 ps
+   ``ring_out_sop``                 4.5 ns output         5038.1 ps      57.0 ps
+   ``ring_out_valid``               4.5 ns output         5062.4 ps      49.4 ps
+   ``scan_in``, functional mode     0.5 ns input          162.9 ps       8.5 ps
+   ``scan_out``, functional mode    0.5 ns output         93.8 ps        69.0 ps
+   ``rst_n``                        1 ns to the first     454.7 ps
+                                    synchroniser stage
+   ``ring_rst_n``                   1 ns to the first     834.8 ps
+                                    synchroniser stage
+   ===============================  ====================  =============  ==============
+
+The ring ports and chain 15 count from ``ring_clk``, the others from
+``clk``. In functional mode ``scan_in[15]`` and ``scan_out[15]`` have 5 ns
+outside the block, and in shift mode every scan port has 5 ns. The two
+resets are asynchronous, so they have no budget outside the block and no
+hold check, and only the wire from the port to the first synchroniser
+stage is bounded.
+
+The Liberty views give each clocked input a setup and a hold arc and each
+output one clock-to-output arc, all from the block's clock pin. They hold
+the block's own clock insertion delay, the sign-off's 5 % cell and net
+derates and 10 % SRAM derate, the input slew of the sign-off's driver and,
+for an output, a table over the load that gives the flat arrival at the
+sign-off load. The chip must therefore not derate the block's arcs a second
+time. A clock-to-output arc gives the latest arrival only, so a hold check
+at the receiver must rest on the hold slack above rather than on the view.
+In handoff_01 every arc of the three views matched the flat routed block
+with the sign-off parasitics to within 0.01 ps.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south edge in the gap west of the rule columns and
+drives one balanced tree over the registers, the clock gates and the 19
+macro clock pins. ``ring_clk`` enters at the north edge over the tree zone
+and has its own small tree. The two clocks are asynchronous, and every
+crossing inside the block goes through a synchroniser or is qualified by
+one.
+
+.. table:: Clock insertion delay, estimates
+
+   ======  =================  =================  ======================  ======================
+   corner  ``clk`` mean       ``clk`` sinks      ``clk`` view arcs       ``ring_clk`` mean
+           (signoff_02)       (signoff_02)       (handoff_01)            (signoff_02)
+   ======  =================  =================  ======================  ======================
+   SS      408 ps             386 to 442 ps      369 to 442 ps           83 ps
+   TT      302 ps                                274 to 328 ps           60 ps
+   FF      242 ps             227 to 268 ps      219 to 268 ps           47 ps
+   ======  =================  =================  ======================  ======================
+
+The mean is taken over the registers, which is what the port budgets count
+from. The sink range is the tree's own, without derates. The view arcs are
+the rising-edge clock tree arcs of each Liberty view, taken without derates
+and with the sign-off's driver on the clock port. At the port registers
+``clk`` arrives within 30 ps of its mean at SS and ``ring_clk`` within
+1.5 ps (signoff_02).
+
+Every insertion delay here, and every arc of the views, assumes the
+sign-off's ``BUFx2_ASAP7_75t_R`` on the clock port. Against an ideal edge
+at the port, its slew delays the earliest ``clk`` sink by 22.5 ps and the
+latest by 23.5 ps at SS (handoff_01). A stronger clock driver on the chip
+therefore shortens the insertion delay, which makes the input setup arcs of
+the views optimistic and their hold and clock-to-output arcs pessimistic by
+up to that amount.
+
+``rst_n`` enters at the south edge beside ``clk`` and ``ring_rst_n`` at the
+north edge beside ``ring_clk``. Both are active low and asserted
+asynchronously, and each is synchronised into its own domain. Every
+flip-flop resets synchronously, so each clock must run while its reset is
+low. Each reset input must stay low for at least 40 ns, four ring cycles.
+``key_ready`` is low from the second stage of the core's reset
+synchroniser until the pipeline is released, and the first key can be
+accepted at the edge after ``key_ready`` is first seen high.
+
+Neither reset clears a table, and software can't see which entries a reset
+lost. After either reset it must rewrite every frame for the slice that had
+a word on ``ring_in`` at a ring edge from five ring cycles before the reset
+input fell to five ring cycles after it rose. A ring reset also loses the
+frames for the slices downstream that passed through in that window. The
+derivation is in the specification's Resets section.
+
+Scan
+----
+
+Every flip-flop is on one of 16 chains, which are stitched after placement.
+No chain mixes clocks or ends on the first stage of a synchroniser.
+
+.. table:: Scan chains (signoff_02)
+
+   ===============================  ============  =====
+   chains                           clock         flops
+   ===============================  ============  =====
+   0, 2, 3, 5, 6, 8, 9, 11, 12, 14  ``clk``       432
+   1, 4, 7, 10, 13                  ``clk``       431
+   15                               ``ring_clk``  75
+   ===============================  ============  =====
+
+To shift, the tester holds ``scan_en`` high, holds the functional inputs
+steady and runs both clocks at 100 MHz. A full load takes 432 shift cycles.
+``scan_en`` holds every SRAM chip enable low and opens every clock gate, so
+a shift reads and writes no table and every flop is clocked. The scan flops
+drive their chains from an inverting output, so the bit seen at
+``scan_out`` may be the inverse of the bit shifted in, as the chain's
+netlist gives it. The functional outputs carry no meaning while
+``scan_en`` is high. In signoff_02 the shift simulation of the routed
+netlist passed through all 16 chains.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. The grid has rails on
+M1 and M2 along the rows, straps on M5 and M6 that also land on the
+macros' M4 supply pins, and a mesh on M7, M8 and M9. The chip feeds it
+through M9.
+
+The widths and pitches are derived in the specification's Power and IR
+drop section.
+
+.. table:: Supply grid, as the power grid script builds it
+
+   =====  ==========  ==========================================  ===========================
+   layer  direction   width                                       pitch of each rail
+   =====  ==========  ==========================================  ===========================
+   M1     horizontal  0.018 um, on the cell rows                  0.54 um
+   M2     horizontal  0.018 um, on the cell rows                  0.54 um
+   M5     vertical    0.12 um                                     5.4 um
+   M6     horizontal  0.288 um                                    5.4 um
+   M7     vertical    0.544 um                                    10.8 um
+   M8     horizontal  1.8 um                                      6.0 um
+   M9     vertical    four 2 um straps 5 um apart in one column   50 um
+   =====  ==========  ==========================================  ===========================
+
+The chip's bumps are taken to lie on a 50 um grid for each rail, with
+``VSS`` at x = 0, 50, 100 um and ``VDD`` 25 um east of them, in rows at
+y = 25, 75 and 125 um, and each bump's 16 um pad on the M9 strap of its
+rail nearest to it. The M9 columns stand under these bump columns. The
+``VSS`` column at x = 0 lies on the west edge and has three straps,
+starting at the core's edge.
+
+.. table:: Power and drop (signoff_02, estimates)
+
+   ==========================  ===============================================
+   figure                      value
+   ==========================  ===============================================
+   workload power at TT        110.5 mW, of which 91.8 mW in the SRAMs
+   static drop on ``VDD``      1.83 %, 12.8 mV, against 2 %
+   static drop on ``VSS``      2.36 %, 16.5 mV, against 2 %
+   ==========================  ===============================================
+
+The drop takes 2 mW for every macro on top of the workload's power, with
+ideal supplies at the bump sites. signoff_02 measured it on the earlier
+grid, whose M8 and M9 straps were 1.6 um wide at 21.6 um pitch, and the
+present grid has not been through a sign-off run. The chip's own drop to
+the bumps adds to the block's.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every stage from a checkout to GDS and then the
+views in ``build/lairg_spd/handoff``. Its first step, ``make release``,
+runs the release set-up script ``flow/setup_release.sh``, which copies the
+ASAP7 platform under ``build/`` without the withdrawn 256x256 shape, so
+that any reference to it fails. ``make signoff`` builds the same views and
+then runs the whole sign-off.
+
+.. table:: View set
+
+   ================================  ===================================================
+   file                              content
+   ================================  ===================================================
+   ``6_final.gds``                   layout
+   ``lairg_spd.lef``                 abstract: outline, signal pins, supply pins on M8
+                                     and M9, obstructions on M1 to M7
+   ``lairg_spd_SS.lib``,             timing views at SS, TT and FF, each written in its
+   ``lairg_spd_TT.lib``,             own session
+   ``lairg_spd_FF.lib``
+   ``lairg_spd_SS.spef``,            parasitics of the routed block, one extraction read
+   ``lairg_spd_TT.spef``,            at every corner, since the kit has one rule set
+   ``lairg_spd_FF.spef``
+   ``lairg_spd.v``                   scan-inserted netlist
+   ``lairg_spd_power.v``             the same netlist with supply connections
+   ``func.sdc``, ``shift.sdc``       constraints of the functional and shift modes
+   ================================  ===================================================
+
+The parasitics are extracted with the kit's rule file and the sign-off's
+cut resistances, and in handoff_01 they were identical to the sign-off's
+own extraction.
+
+The rule memory was rebanked onto the 256x128 shape at the same 256-word
+depth and one-cycle read, so the latency is unchanged. The withdrawn
+256x256 shape is referenced nowhere.
+
+.. table:: Memory map
+
+   ==================  ======================  =====  ==========================================================
+   table               macro                   count  organization
+   ==================  ======================  =====  ==========================================================
+   root                flip-flops              16x29  one root node for each policy instance, the 29 bits a
+                                                      node uses
+   tree levels 1 to 6  ``fakeram_256x64``      6      one bank for each level, 256 nodes of 64 bits
+   rules, part A       ``fakeram_256x128``     4      ``rule_a[0..3]``, source prefix of lanes 0 to 3
+   rules, part B       ``fakeram_256x128``     4      ``rule_b[0..3]``, destination prefix of lanes 0 to 3
+   rules, part C       ``fakeram_256x128``     4      ``rule_c[0..3]``, lengths, port ranges, protocol, policy
+                                                      index and valid (101 of 128 bits)
+   policy              ``fakeram7_2048x39``    1      2,048 entries, 2032 to 2047 the instance defaults
+   ==================  ======================  =====  ==========================================================
+
+Rule slot *s* is word *s*/4, lane *s* mod 4, and one word of 1,536 bits is
+read from the 12 rule macros at one address.
+
+Open at the release
+-------------------
+
+.. table:: Open items
+
+   ==========================  ==================================================================
+   item                        figure and cause
+   ==========================  ==================================================================
+   DRC at the SRAM pins        476 M4.S.2 and 260 M4.W.5 markers in the windows of signoff_02,
+                               every one on the M4 pin shapes of the kit's SRAM abstracts, which
+                               no routing can move. The sign-off check counts them, and a check
+                               of the project fails on any marker off those shapes.
+   ``VSS`` drop                2.36 % against 2 % (signoff_02), on the earlier grid
+   die area                    59,168 um2 in signoff_02 and 58,052 um2 for the narrowed outline,
+                               against a 52,574 um2 goal, since no lower core holds the policy
+                               table and the two rows of rule macros
+   utilization                 50.7 % of the core after routing in signoff_02 and 48.8 % at the
+                               floorplan of the narrowed outline, against 53 %, since the
+                               netlist is smaller than planned
+   clock skew                  56 ps at SS and 42 ps at FF over the ``clk`` sinks (signoff_02),
+                               against a 30 ps goal
+   hold margin                 +0.09 ps at FF and +2.2 ps at SS (signoff_02), which leaves no
+                               margin for a hierarchy or for other SRAM views
+   three rule lanes            the fallback setting is not built, and the RTL rejects it
+   ==========================  ==================================================================
