@@ -565,28 +565,30 @@ and 0.38 on M6.
 
 .. table:: Supply grid
 
-   =====  ==========  =========  ==============  =============================  ==========
-   layer  direction   width      pitch per rail  carries current               drop at J
-   =====  ==========  =========  ==============  =============================  ==========
-   M9     vertical    4 x 2 um   50 um           along a bump column, 37 um     4.8 mV
+   ======  ==========  ========  ==============  =============================  =========
+   layer   direction   width     pitch per rail  carries current                drop at J
+   ======  ==========  ========  ==============  =============================  =========
+   M9      vertical    4 x 2 um  50 um           along a bump column, 37 um     4.8 mV
                                                  from the top pads to the edge
-   M8     horizontal  1.8 um     6.0 um          up to 25 um sideways to the    1.1 mV
+   M8      horizontal  1.8 um    6.0 um          up to 25 um sideways to the    1.1 mV
                                                  M9 of its rail
-   M7     vertical    0.544 um   10.8 um         up to 3 um to an M8 strap      0.1 mV
-   M6     horizontal  0.288 um   5.4 um          up to 5.4 um to an M7 strap    0.3 mV
-   M5     vertical    0.12 um    5.4 um          into the macros' M4 pins       small
-   M1, 2  rails       0.018 um   0.54 um         the cells' current             small
-   =====  ==========  =========  ==============  =============================  ==========
+   M7      vertical    0.544 um  10.8 um         up to 3 um to an M8 strap      0.1 mV
+   M6      horizontal  0.288 um  5.4 um          up to 5.4 um to an M7 strap    0.3 mV
+   M5      vertical    0.12 um   5.4 um          into the macros' M4 pins       small
+   M1, M2  rails       0.018 um  0.54 um         the cells' current             small
+   ======  ==========  ========  ==============  =============================  =========
 
 Each M9 column is a bundle of four 2 um straps, 5 um apart and centred on its
 bump column, since the deck allows no M9 or M8 wire wider than 2 um. The VSS
 column at the west edge keeps three straps between the core's edge and the
-first VDD bundle. The sum at the average density, about 6.5 mV or 0.9%, falls
-midway between two columns of a rail at the north edge, and it roughly
-doubles over the tree banks and the rule macros, which leaves the drop under
-the 2% limit. The M9 bundles cover a third of the die and the M8 straps 60%,
-which no signal needs, and the M7 straps take 10% of that layer.
+first VDD bundle. The sum at the average density is about 6.5 mV or 0.9%,
+midway between two columns of a rail at the north edge, and more over the
+tree banks and the rule macros. On the routed database of route_05 the
+sign-off's drop check read 5.37 mV (0.77%) on VDD and 5.46 mV (0.78%) on
+VSS, both worst beside the tree banks and the first rule pair (x = 98 to
+117 um, y = 97 to 101 um). The M9 bundles cover a third of the die and the
+M8 straps 60%, which no signal needs, and the M7 straps take 10% of that
+layer.
 
-Logic is
-mapped to LVT and RVT cells, and SLVT cells are used only by timing repair,
-for at most 35% of the cells.
+Logic is mapped to LVT and RVT cells, and SLVT cells are used only by timing
+repair, for at most 35% of the cells.
