@@ -40,20 +40,24 @@ proc hold_misses {} {
     return $pins
 }
 
-# one repair round: cells that move or change lose their wires and are routed again
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+# cells that move or change in a round lose their wires and are routed again
+proc start_round {} {
+    global before pins_before
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] "[$inst getLocation] [[$inst getMaster] getName]"
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        dict set pins_before [$net getName] [llength [$net getITerms]]
+    }
+    remove_fillers
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    global_route -start_incremental
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [llength [$net getITerms]]
-}
-
-remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+start_round
 
 # long routed nets: one buffer with 113 loads reached 364 ps at SS against the 320 ps limit
 repair_design -slew_margin 10 -cap_margin 10
@@ -96,65 +100,87 @@ if {[sta::worst_slack_scene slow max] < 0} {
 # worse and kept 3 buffers, so each endpoint under the floor gets an RVT buffer at its pin instead,
 # where setup leaves room for it
 set hold_buffers 0
-for {set round 0} {$round < 4} {incr round} {
-    set endpoints [hold_misses]
-    puts "eco: hold round $round, [llength $endpoints] endpoints under their floor"
-    if {[llength $endpoints] == 0} {
-        break
-    }
-    foreach name $endpoints {
-        set pin [get_pins $name]
-        set setup [get_property $pin slack_max]
-        if {$setup < 40} {
-            puts "eco: $name left, setup slack $setup ps"
-            continue
+proc insert_hold_buffers {} {
+    global hold_buffers
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set endpoints [hold_misses]
+        puts "eco: hold pass $pass, [llength $endpoints] endpoints under their floor"
+        if {[llength $endpoints] == 0} {
+            break
         }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
-        incr hold_buffers
-    }
-}
-puts "eco: $hold_buffers hold buffers"
-
-# only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set rerouted 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set key [$inst getName]
-        if {![dict exists $before $key] || [dict get $before $key] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
-            set changed 1
+        foreach name $endpoints {
+            set pin [get_pins $name]
+            set setup [get_property $pin slack_max]
+            if {$setup < 40} {
+                puts "eco: $name left, setup slack $setup ps"
+                continue
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+            incr hold_buffers
         }
     }
-    if {$changed && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
+    puts "eco: $hold_buffers hold buffers"
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion.rpt
-detailed_route -output_drc $report_dir/6_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
-filler_placement $fillers
-global_connect
-check_placement -verbose
+insert_hold_buffers
+
+proc finish_round {round} {
+    global before pins_before report_dir fillers build_dir
+    set block [ord::get_db_block]
+
+    # only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq "[$inst getLocation] [[$inst getMaster] getName]"
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set rerouted 0
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set key [$inst getName]
+            if {![dict exists $before $key] || [dict get $before $key] ne "[$inst getLocation] [[$inst getMaster] getName]"} {
+                set changed 1
+            }
+        }
+        if {$changed && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion_$round.rpt
+    detailed_route -output_drc $report_dir/6_3_eco_drc_$round.rpt -droute_end_iter 10 -verbose 1
+    filler_placement $fillers
+    global_connect
+    check_placement -verbose
+
+    extract_routed_parasitics $build_dir/6_3_eco_$round.spef
+    report_stage 6_3_eco_$round
+}
+finish_round 0
+
+# the hold buffers are placed and routed without their wires' parasitics, so the routed database is timed again
+# and each endpoint still under its floor gets a buffer in a further round; one SRAM address pin fell from
+# above the floor to -8 ps at FF in the first round
+for {set round 1} {$round <= 2 && [llength [hold_misses]] > 0} {incr round} {
+    start_round
+    insert_hold_buffers
+    finish_round $round
+}
 
 # netlist readers reject a net that shares an instance's name
 set renamed 0
