@@ -52,8 +52,8 @@ passes (runs/ gives the run).
    * - R7
      - At 4,000 um2 of cells, 53% gave a core of 328 x 164 um, shorter than the 166.6 um policy table and the 168 um rule columns, which cannot be turned.
      - serious
-     - The die is at least 344 x 172 um. Below 6,360 um2 of cells the utilization is a listed miss. Nothing is padded or turned.
-     - runs synth_01 and place_03, the floorplan check in CI; utilization 49.5% is listed in signoff/pending
+     - The die is the smallest that the macros allow, 340.74 x 170.37 um (623 rows). The utilization and the die area goal are listed misses. Nothing is padded or turned.
+     - runs synth_01 and outline_01, the floorplan check in CI; utilization and die area are listed in signoff/pending
    * - R8
      - The kit's SRAM models OR a write into the old word, so rewriting a child base from 0x10 to 0x20 stored 0x30.
      - serious
@@ -72,7 +72,7 @@ passes (runs/ gives the run).
    * - R11
      - The zones added to 300 um of a 341 um core, and the clock pin could fall under a rule macro.
      - minor
-     - Zones re-budgeted to the 342 um core, with the clock pin in the gap west of the rules.
+     - Zones re-budgeted to the core (338.6 um since outline_01), with the clock pin in the gap west of the rules.
      - the floorplan check in CI and the committed placement picture
    * - S1
      - After a core reset, software was told to rewrite only what it sent after the reset began, so a node lost with its token stayed unwritten while its parent pointed at it.

@@ -20,16 +20,13 @@ with a 10 % derate, so these figures are estimates.
 Outline and macros
 ------------------
 
-The layout of signoff_02, from which the present views were made, is a
-rectangle of 344 x 172 um with a core of 342 x 170 um inside 1 um margins.
-The floorplan has since been narrowed to the smallest outline that the
-macros allow, 340.74 x 170.37 um with 1.08 um margins, as the
-specification's Floorplan section derives. No sign-off run has judged that
-outline yet, and its macro and pin positions will differ from the ones
-below. The abstract obstructs M1 to M7 over the whole outline, so no chip
-wire on those layers may cross the block. M8 and M9 hold the block's supply
-grid, which the abstract gives as ``VDD`` and ``VSS`` pins on every strap,
-and carry no block signal.
+The block is a rectangle of 340.74 x 170.37 um with a core of 338.58 x
+168.21 um inside margins of 1.08 um, the smallest outline that the macros
+allow, as the specification's Floorplan section derives. The abstract
+obstructs M1 to M7 over the whole outline, so no chip wire on those layers
+may cross the block. M8 and M9 hold the block's supply grid, which the
+abstract gives as ``VDD`` and ``VSS`` pins on every strap, and carry no
+block signal.
 
 The 19 SRAM macros stand in columns from west to east, as the
 specification's floorplan section describes. The macros can only be
@@ -37,20 +34,20 @@ flipped, never turned. Each macro keeps a 1 um keep-out that holds no
 standard-cell row, and the rows are also removed in the gaps between the
 rule column pairs and above the policy table.
 
-.. table:: Macro placement (signoff_02), lower-left corner in um
+.. table:: Macro placement, lower-left corner in um
 
    ===================  ====================  =======  =====================  =============  ===========
    macros               master                x        y                      size           orientation
    ===================  ====================  =======  =====================  =============  ===========
-   tree levels 1, 3, 5  ``fakeram_256x64``    16.038   1.104, 43.632, 86.160  16.72 x 42     mirrored
-   tree levels 2, 4, 6  ``fakeram_256x64``    74.304   1.104, 43.632, 86.160  16.72 x 42     upright
-   ``rule_a`` 0 and 2   ``fakeram_256x128``   101.034  1.104, 86.880          16.72 x 84     mirrored
-   ``rule_a`` 1 and 3   ``fakeram_256x128``   139.644  1.104, 86.880          16.72 x 84     upright
-   ``rule_b`` 0 and 2   ``fakeram_256x128``   161.352  1.104, 86.880          16.72 x 84     mirrored
-   ``rule_b`` 1 and 3   ``fakeram_256x128``   199.962  1.104, 86.880          16.72 x 84     upright
-   ``rule_c`` 0 and 2   ``fakeram_256x128``   221.670  1.104, 86.880          16.72 x 84     mirrored
-   ``rule_c`` 1 and 3   ``fakeram_256x128``   260.280  1.104, 86.880          16.72 x 84     upright
-   policy table         ``fakeram7_2048x39``  302.022  1.104                  20.33 x 166.6  upright
+   tree levels 1, 3, 5  ``fakeram_256x64``    16.092   1.104, 43.632, 86.160  16.72 x 42     mirrored
+   tree levels 2, 4, 6  ``fakeram_256x64``    74.358   1.104, 43.632, 86.160  16.72 x 42     upright
+   ``rule_a`` 0 and 2   ``fakeram_256x128``   99.306   1.104, 85.248          16.72 x 84     mirrored
+   ``rule_a`` 1 and 3   ``fakeram_256x128``   137.916  1.104, 85.248          16.72 x 84     upright
+   ``rule_b`` 0 and 2   ``fakeram_256x128``   159.624  1.104, 85.248          16.72 x 84     mirrored
+   ``rule_b`` 1 and 3   ``fakeram_256x128``   198.234  1.104, 85.248          16.72 x 84     upright
+   ``rule_c`` 0 and 2   ``fakeram_256x128``   219.942  1.104, 85.248          16.72 x 84     mirrored
+   ``rule_c`` 1 and 3   ``fakeram_256x128``   258.552  1.104, 85.248          16.72 x 84     upright
+   policy table         ``fakeram7_2048x39``  298.458  1.104                  20.33 x 166.6  upright
    ===================  ====================  =======  =====================  =============  ===========
 
 A mirrored macro is flipped about its vertical axis (MY), so that its pins
@@ -62,25 +59,25 @@ Pins
 
 Every signal pin is a rectangle of 0.192 x 0.024 um that touches the die
 edge, 0.192 um deep into the block. The positions are pin centres along the
-edge, from the south-west corner (signoff_02).
+edge, from the south-west corner.
 
 .. table:: Pin map
 
    ======  =================================================  =====  ===================  ==============================
    edge    ports, in order                                    layer  span along the edge  neighbour
    ======  =================================================  =====  ===================  ==============================
-   west    ``key_data[0]`` to ``[319]``, ``key_valid``,       M4     y = 2.36 to 169.64   packet parser, abutted
+   west    ``key_data[0]`` to ``[319]``, ``key_valid``,       M4     y = 2.32 to 168.01   packet parser, abutted
            ``key_ready``
-   east    ``result_data[0]`` to ``[55]``, ``result_valid``   M4     y = 3.56 to 168.44   crypto scheduler, across the
+   east    ``result_data[0]`` to ``[55]``, ``result_valid``   M4     y = 3.52 to 166.81   crypto scheduler, across the
                                                                                           channel
-   north   ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,   M5     x = 16.52 to 90.54   the ring's previous and next
+   north   ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``,   M5     x = 16.57 to 90.59   the ring's previous and next
            ``ring_in_sop``, ``ring_in_data[0]`` to ``[31]``,                              slices
            ``ring_node_id[0]`` to ``[7]``,
            ``ring_out_valid``, ``ring_out_sop``,
            ``ring_out_data[0]`` to ``[31]``
-   south   ``scan_en``, ``scan_in[0]`` to ``[15]``,           M5     x = 35.34 to 71.72   chip test controller
+   south   ``scan_en``, ``scan_in[0]`` to ``[15]``,           M5     x = 35.39 to 71.77   chip test controller
            ``scan_out[0]`` to ``[15]``
-   south   ``rst_n``, ``clk``                                 M5     x = 93.52 and 98.51  chip reset and clock
+   south   ``rst_n``, ``clk``                                 M5     x = 93.13 and 97.21  chip reset and clock
    ======  =================================================  =====  ===================  ==============================
 
 The west pins are about 0.52 um apart, so the parser's key pins must meet
