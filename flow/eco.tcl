@@ -92,6 +92,84 @@ foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk
 }
 puts "eco: [llength $upsized] clock buffers upsized"
 
+# clk arrival at a pin at SS, in ps
+proc clock_arrival {pin} {
+    set found ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+            set found [expr {[$path arrival] * 1e12}]
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# port registers of clk, which the sign-off holds within 50 ps of their mean; the policy stage's gated branch came
+# out 53 ps early after routing, so the early port registers of each leaf net get a delay chain of their own
+set port_pins [dict create]
+proc add_port_registers {path_ends} {
+    global port_pins
+    foreach path_end $path_ends {
+        foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[string match ICG* [get_property $cell ref_name]]} {
+                continue
+            }
+            set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+            dict set port_pins [get_full_name $clock_pin] $clock_pin
+        }
+    }
+}
+add_port_registers [find_timing_paths -to [get_ports {result_* key_ready}] -scenes slow -group_path_count 1000 \
+                        -endpoint_path_count 1]
+add_port_registers [find_timing_paths -from [get_ports key_*] -scenes slow -group_path_count 10000 \
+                        -endpoint_path_count 1 -unique_paths_to_endpoint]
+set arrivals [dict create]
+dict for {name pin} $port_pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+        dict set arrivals $name $arrival
+    }
+}
+set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / max([dict size $arrivals], 1)}]
+set early_leaves [dict create]
+dict for {name arrival} $arrivals {
+    if {$arrival < $port_mean - 20} {
+        set net [[sta::sta_to_db_pin [dict get $port_pins $name]] getNet]
+        dict lappend early_leaves [$net getName] [list $name $arrival]
+    }
+}
+set port_delays 0
+dict for {net sinks} $early_leaves {
+    set names [lmap sink $sinks {lindex $sink 0}]
+    set arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+    set stages [expr {max(1, round(($port_mean - $arrival) / 25.0))}]
+    set load_pins [lmap name $names {dict get $port_pins $name}]
+    lassign [[sta::sta_to_db_pin [lindex $load_pins 0]] getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set cell [expr {$stage == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+        insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
+            -buffer_name clock_port_delay_$port_delays -net_name clock_port_delay_net_$port_delays
+        incr port_delays
+
+        # the buffer's name carries a number that insert_buffer appends, so it is found as the new driver
+        foreach iterm [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [[$iterm getInst] getName]
+            }
+        }
+        set load_pins [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+    }
+    puts [format "eco: %d port registers on %s at %.1f ps against a mean of %.1f ps, %d delay stages" \
+              [llength $names] $net $arrival $port_mean $stages]
+}
+
 if {[sta::worst_slack_scene slow max] < 0} {
     repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
 }
