@@ -133,9 +133,19 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMP_DIR)/detail_route
 $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
 	@flow/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
 
+# ECO rounds on the routed database, each a session of its own, until no endpoint is under its hold floor
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)
-	$(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_final.log 2>&1 || { tail -30 $(LOG_DIR)/6_final.log; exit 1; }
+	@for round in 0 1 2; do \
+		echo "ECO round $$round"; \
+		ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_3_eco_$$round.log 2>&1 || { tail -30 $(LOG_DIR)/6_3_eco_$$round.log; exit 1; }; \
+		last=$$round; \
+		[ "$$(cat $(BUILD_DIR)/6_3_eco_$$round.misses)" -eq 0 ] && break; \
+	done; \
+	echo "ECO final from round $$last"; \
+	for view in odb def spef; do cp $(BUILD_DIR)/6_3_eco_$$last.$$view $(BUILD_DIR)/6_final.$$view; done; \
+	for report in timing.txt clocks.txt paths.txt; do cp $(BUILD_DIR)/reports/6_3_eco_$${last}_$$report $(BUILD_DIR)/reports/6_final_$$report; done; \
+	cp $(BUILD_DIR)/reports/6_3_eco_$$last.png $(BUILD_DIR)/reports/6_final.png
 
 $(STAMP_DIR)/gds: FORCE $(BUILD_DIR)/6_final.odb
 	@flow/stamp.sh $@ flow/gds.py $(BUILD_DIR)/6_final.def "klayout=$(KLAYOUT_VERSION)"

@@ -1,7 +1,5 @@
 import os
-import re
 import sys
-import tempfile
 
 import pya
 
@@ -21,28 +19,8 @@ lefs += [os.path.join(platform_dir, "lef", f"{macro}.lef") for macro in macros]
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
 
-# the reader joins a wire's end stub shorter than half its width and without extension to the wire, dropping the
-# wire's default extension, which holds the stub; so such a stub is left out, unless a via sits on it
-stub = re.compile(r"\( (-?\d+) \* \)\s+\( (-?\d+) \* 0 \)(?=\s*(?:NEW|;))|\( \* (-?\d+) \)\s+\( \* (-?\d+) 0 \)(?=\s*(?:NEW|;))")
-
-
-def drop_stub(match):
-    start, end = (match.group(1), match.group(2)) if match.group(1) else (match.group(3), match.group(4))
-    if abs(int(start) - int(end)) >= 9:
-        return match.group(0)
-    return match.group(0)[:match.group(0).index(")") + 1]
-
-
-with open(os.path.join(build_dir, "6_final.def")) as source:
-    text = source.read()
-nets = text.index("\nNETS ")
-def_file = tempfile.NamedTemporaryFile("w", suffix=".def", delete=False)
-def_file.write(text[:nets] + stub.sub(drop_stub, text[nets:]))
-def_file.close()
-
 layout = pya.Layout()
-layout.read(def_file.name, options)
-os.unlink(def_file.name)
+layout.read(os.path.join(build_dir, "6_final.def"), options)
 top = layout.cell(design)
 
 # standard cells take the library's layout; the SRAMs have none in the kit, so they keep their LEF pins
