@@ -9,10 +9,10 @@ through its north edge from one slice to the next. Clock, reset and scan
 enter at the south edge. The function and the ports are specified in
 "Lairg-SPD specification" and "Lairg-SPD interface".
 
-Every figure below names the run that made it. signoff_02 is the whole
-sign-off run of commit 2dc3346 on the layout that the flow built, and
-handoff_01 is the hand-off view set of that layout with its port timing
-comparison. The block is not signed off, and the items still open are
+Every figure below names the run that made it. signoff_03 is the whole
+``make signoff`` run of commit «COMMIT» on the layout of route_05, and
+handoff_01 is the first trial of the hand-off views with their port timing
+comparison, on the earlier layout of signoff_02. The block is not signed off, and the items still open are
 listed at the end. Every timing, power and drop figure rests on the kit's
 SRAM models, which have a typical view only and are read at every corner
 with a 10 % derate, so these figures are estimates.
@@ -94,33 +94,32 @@ sign-off drives every input with a ``BUFx2_ASAP7_75t_R`` and loads every
 output with 2 fF, except ``result_*`` with 8 fF and ``ring_out_*`` with
 4 fF. The slack is what the block leaves inside the budget, the worst over
 every path of the port group. Setup binds at SS and hold at FF, which are
-the worst of the three corners for every group. The figures were timed in
-handoff_01 on the layout, parasitics and constraints of signoff_02, and
-equal signoff_02's own wherever its timing report holds the group's worst
-path.
+the worst of the three corners for every group. The figures come from the
+port timing comparison of signoff_03, which timed the final layout flat with
+the sign-off's own parasitics and the committed functional SDC.
 
-.. table:: Port budgets and slack (signoff_02 layout, handoff_01 timing, estimates)
+.. table:: Port budgets and slack (signoff_03, estimates)
 
    ===============================  ====================  =============  ==============
    ports                            budget outside        setup at SS    hold at FF
    ===============================  ====================  =============  ==============
-   ``key_data``                     400 ps input          309.1 ps       4.1 ps
-   ``key_valid``                    400 ps input          109.7 ps       8.9 ps
-   ``key_ready``                    450 ps output         325.0 ps       85.4 ps
-   ``result_data``                  520 ps output         250.6 ps       32.3 ps
-   ``result_valid``                 520 ps output         202.0 ps       103.3 ps
-   ``ring_in_data``                 4.5 ns input          5056.1 ps      11.5 ps
-   ``ring_in_valid``                4.5 ns input          5030.2 ps      19.2 ps
-   ``ring_in_sop``                  4.5 ns input          5033.0 ps      20.2 ps
-   ``ring_node_id``                 4.5 ns input          4671.8 ps      43.9 ps
-   ``ring_out_data``                4.5 ns output         4969.9 ps      56.0 ps
-   ``ring_out_sop``                 4.5 ns output         5038.1 ps      57.0 ps
-   ``ring_out_valid``               4.5 ns output         5062.4 ps      49.4 ps
-   ``scan_in``, functional mode     0.5 ns input          162.9 ps       8.5 ps
-   ``scan_out``, functional mode    0.5 ns output         93.8 ps        69.0 ps
-   ``rst_n``                        1 ns to the first     454.7 ps
+   ``key_data``                     400 ps input          309.4 ps       10.8 ps
+   ``key_valid``                    400 ps input          123.1 ps       17.0 ps
+   ``key_ready``                    450 ps output         314.9 ps       89.7 ps
+   ``result_data``                  520 ps output         218.7 ps       47.4 ps
+   ``result_valid``                 520 ps output         248.9 ps       78.4 ps
+   ``ring_in_data``                 4.5 ns input          5051.4 ps      11.9 ps
+   ``ring_in_valid``                4.5 ns input          5029.8 ps      18.1 ps
+   ``ring_in_sop``                  4.5 ns input          5031.8 ps      18.7 ps
+   ``ring_node_id``                 4.5 ns input          4641.6 ps      41.4 ps
+   ``ring_out_data``                4.5 ns output         4934.1 ps      66.2 ps
+   ``ring_out_sop``                 4.5 ns output         5010.1 ps      66.0 ps
+   ``ring_out_valid``               4.5 ns output         5036.3 ps      59.5 ps
+   ``scan_in``, functional mode     0.5 ns input          151.0 ps       13.0 ps
+   ``scan_out``, functional mode    0.5 ns output         101.4 ps       72.9 ps
+   ``rst_n``                        1 ns to the first     446.2 ps
                                     synchroniser stage
-   ``ring_rst_n``                   1 ns to the first     834.8 ps
+   ``ring_rst_n``                   1 ns to the first     834.5 ps
                                     synchroniser stage
    ===============================  ====================  =============  ==============
 

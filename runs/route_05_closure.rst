@@ -58,3 +58,22 @@ port registers at SS after routing. The first round now gives the port
 registers of each such leaf a delay chain of their own, a BUFx4 and, for
 each further 25 ps, a BUFx2, which the hold repair that follows takes into
 account. The RTL and the earlier stages did not change.
+
+Final ECO rounds
+----------------
+
+With both changes (commit 5b02afe) the first round gave the port
+registers of four leaves of the policy stage's branch 1 or 2 delay stages
+(9 to 17 registers each, 364 to 386 ps against their mean of 413 ps at SS
+before the ECO) and 612 hold buffers. Its routed database read hold
+-8.39 ps at FF on the delayed result registers' scan inputs, and 54
+endpoints under the floor, so make ran a second round, which added 53
+buffers:
+
+.. code-block:: text
+
+   6_3_eco_0: slow setup 2.87, hold 5.41; fast setup 250.93, hold -8.39
+   6_3_eco_1: slow setup 2.82, hold 5.43; fast setup 252.14, hold 5.02; 31,662 cells, 4,731.9 um2
+
+The second round left no endpoint under its floor, and its database is
+``6_final.odb``. signoff_03 judged it.

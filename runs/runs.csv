@@ -8,3 +8,8 @@ route_03,detailed route (0 markers; stopped at fill; global route figures),-9.95
 route_04,detailed route (0 markers); routed extraction before the ECO stage,1.49,0.00,-16.18,0,0,4684.1,,route_04_routed.rst
 signoff_01,GDS and whole sign-off; ECO stage with 317 hold buffers,0.77,0.00,-3.29,0,736,4707.2,50.7,signoff_01.rst
 signoff_02,GDS and whole sign-off; ECO stage with slew repair and 307 hold buffers,0.68,0.00,0.09,0,736,4709.4,50.7,signoff_02.rst
+drc_01,sign-off DRC on signoff_02's layout under seeds 1 and 2 (no layout change),,,,,684 and 638,,,drc_01_sram_pins.rst
+outline_01,global route of the first pass's outline with the bump grid (trial beside route_05),-4.14,-5.29,1.49,0,,4680.7,49.5,outline_01.rst
+cts_04,tree stage trials from route_04's placement (best A2b; global route figures),-21.60,,0.70,0,,4664.4,,cts_04_attempts.rst
+route_05,detailed route (0 markers) and two ECO rounds on the smallest outline and the bump grid,2.82,0.00,5.02,0,0,4731.9,,route_05_closure.rst
+signoff_03,GDS and whole sign-off (working build); SIGNOFF OPEN with drc (tool rows) and the die area goal,2.82,0.00,4.60,0,736,4731.9,51.8,signoff_03.rst
