@@ -10,10 +10,10 @@ enter at the south edge. The function and the ports are specified in
 "Lairg-SPD specification" and "Lairg-SPD interface".
 
 Every figure below names the run that made it. signoff_03 is the whole
-``make signoff`` run of commit «COMMIT» on the layout of route_05, and
+``make signoff`` run of commit 5b02afe on the layout of route_05, and
 handoff_01 is the first trial of the hand-off views with their port timing
-comparison, on the earlier layout of signoff_02. The block is not signed off, and the items still open are
-listed at the end. Every timing, power and drop figure rests on the kit's
+comparison, on the earlier layout of signoff_02. The block is not signed
+off, and the items still open are listed at the end. Every timing, power and drop figure rests on the kit's
 SRAM models, which have a typical view only and are read at every corner
 with a 10 % derate, so these figures are estimates.
 
@@ -151,23 +151,19 @@ and has its own small tree. The two clocks are asynchronous, and every
 crossing inside the block goes through a synchroniser or is qualified by
 one.
 
-.. table:: Clock insertion delay, estimates
+.. table:: Clock insertion delay (signoff_03, estimates)
 
-   ======  =================  =================  ======================  ======================
-   corner  ``clk`` mean       ``clk`` sinks      ``clk`` view arcs       ``ring_clk`` mean
-           (signoff_02)       (signoff_02)       (handoff_01)            (signoff_02)
-   ======  =================  =================  ======================  ======================
-   SS      408 ps             386 to 442 ps      369 to 442 ps           83 ps
-   TT      302 ps                                274 to 328 ps           60 ps
-   FF      242 ps             227 to 268 ps      219 to 268 ps           47 ps
-   ======  =================  =================  ======================  ======================
+   ======  ===============  =================  ==================
+   corner  ``clk`` mean     ``clk`` sinks      ``ring_clk`` sinks
+   ======  ===============  =================  ==================
+   SS      397 ps           349 to 433 ps      97.5 to 101.1 ps
+   FF      238 ps           209 to 268 ps      54.4 to 58.2 ps
+   ======  ===============  =================  ==================
 
-The mean is taken over the registers, which is what the port budgets count
-from. The sink range is the tree's own, without derates. The view arcs are
-the rising-edge clock tree arcs of each Liberty view, taken without derates
-and with the sign-off's driver on the clock port. At the port registers
-``clk`` arrives within 30 ps of its mean at SS and ``ring_clk`` within
-1.5 ps (signoff_02).
+The figures are the project's clock tree check over every sink, without
+derates, with the sign-off's parasitics. TT was not measured. At the port
+registers ``clk`` arrives within 50 ps of their mean at SS, which the
+sign-off checks.
 
 Every insertion delay here, and every arc of the views, assumes the
 sign-off's ``BUFx2_ASAP7_75t_R`` on the clock port. Against an ideal edge
@@ -199,7 +195,7 @@ Scan
 Every flip-flop is on one of 16 chains, which are stitched after placement.
 No chain mixes clocks or ends on the first stage of a synchroniser.
 
-.. table:: Scan chains (signoff_02)
+.. table:: Scan chains (signoff_03)
 
    ===============================  ============  =====
    chains                           clock         flops
@@ -216,7 +212,7 @@ a shift reads and writes no table and every flop is clocked. The scan flops
 drive their chains from an inverting output, so the bit seen at
 ``scan_out`` may be the inverse of the bit shifted in, as the chain's
 netlist gives it. The functional outputs carry no meaning while
-``scan_en`` is high. In signoff_02 the shift simulation of the routed
+``scan_en`` is high. In signoff_03 the shift simulation of the routed
 netlist passed through all 16 chains.
 
 Power
@@ -246,26 +242,24 @@ drop section.
 
 The chip's bumps are taken to lie on a 50 um grid for each rail, with
 ``VSS`` at x = 0, 50, 100 um and ``VDD`` 25 um east of them, in rows at
-y = 25, 75 and 125 um, and each bump's 16 um pad on the M9 strap of its
-rail nearest to it. The M9 columns stand under these bump columns. The
+y = 25, 75 and 125 um, and each bump's 16 um pad over the M9 straps of its
+rail beneath it. The M9 columns stand under these bump columns. The
 ``VSS`` column at x = 0 lies on the west edge and has three straps,
 starting at the core's edge.
 
-.. table:: Power and drop (signoff_02, estimates)
+.. table:: Power and drop (signoff_03, estimates)
 
    ==========================  ===============================================
    figure                      value
    ==========================  ===============================================
-   workload power at TT        110.5 mW, of which 91.8 mW in the SRAMs
-   static drop on ``VDD``      1.83 %, 12.8 mV, against 2 %
-   static drop on ``VSS``      2.36 %, 16.5 mV, against 2 %
+   workload power at TT        110.3 mW, of which about 92 mW in the SRAMs
+   static drop on ``VDD``      0.77 %, 5.38 mV, against 2 %
+   static drop on ``VSS``      0.80 %, 5.63 mV, against 2 %
    ==========================  ===============================================
 
 The drop takes 2 mW for every macro on top of the workload's power, with
-ideal supplies at the bump sites. signoff_02 measured it on the earlier
-grid, whose M8 and M9 straps were 1.6 um wide at 21.6 um pitch, and the
-present grid has not been through a sign-off run. The chip's own drop to
-the bumps adds to the block's.
+ideal supplies at the bump sites, and is worst beside the tree banks and
+the first rule pair. The chip's own drop to the bumps adds to the block's.
 
 Hand-off views
 --------------
@@ -294,6 +288,7 @@ then runs the whole sign-off.
    ``lairg_spd.v``                   scan-inserted netlist
    ``lairg_spd_power.v``             the same netlist with supply connections
    ``func.sdc``, ``shift.sdc``       constraints of the functional and shift modes
+   ``setup_release.sh``              release set-up script
    ================================  ===================================================
 
 The parasitics are extracted with the kit's rule file and the sign-off's
@@ -322,28 +317,28 @@ depth and one-cycle read, so the latency is unchanged. The withdrawn
 Rule slot *s* is word *s*/4, lane *s* mod 4, and one word of 1,536 bits is
 read from the 12 rule macros at one address.
 
-Open at the release
--------------------
+Open items
+----------
 
-.. table:: Open items
+No release has been made: the release run from a clean checkout has not
+been made, and signoff_03 ends SIGNOFF OPEN.
+
+.. table:: Open items (signoff_03)
 
    ==========================  ==================================================================
    item                        figure and cause
    ==========================  ==================================================================
-   DRC at the SRAM pins        476 M4.S.2 and 260 M4.W.5 markers in the windows of signoff_02,
-                               every one on the M4 pin shapes of the kit's SRAM abstracts, which
-                               no routing can move. The sign-off check counts them, and a check
-                               of the project fails on any marker off those shapes.
-   ``VSS`` drop                2.36 % against 2 % (signoff_02), on the earlier grid
-   die area                    59,168 um2 in signoff_02 and 58,052 um2 for the narrowed outline,
-                               against a 52,574 um2 goal, since no lower core holds the policy
-                               table and the two rows of rule macros
-   utilization                 50.7 % of the core after routing in signoff_02 and 48.8 % at the
-                               floorplan of the narrowed outline, against 53 %, since the
-                               netlist is smaller than planned
-   clock skew                  56 ps at SS and 42 ps at FF over the ``clk`` sinks (signoff_02),
-                               against a 30 ps goal
-   hold margin                 +0.09 ps at FF and +2.2 ps at SS (signoff_02), which leaves no
-                               margin for a hierarchy or for other SRAM views
+   DRC at the SRAM pins        476 M4.S.2 and 260 M4.W.5 markers in the windows drawn, every
+                               one on the M4 pin shapes of the kit's SRAM abstracts, which no
+                               routing can move. The sign-off check counts them, and a check of
+                               the project fails on any marker off those shapes.
+   die area                    58,052 um2 against a 52,574 um2 goal, since no lower core holds
+                               the policy table and the two rows of rule macros
+   utilization                 51.8 % of the core after routing and 48.8 % at the floorplan,
+                               against 53 %, since the netlist is smaller than planned
+   clock skew                  83 ps at SS and 59 ps at FF over the ``clk`` sinks, against a
+                               30 ps goal
+   hold margin                 +4.6 ps at TT, +5.0 ps at FF and +5.4 ps at SS, little margin
+                               for a hierarchy or for other SRAM views
    three rule lanes            the fallback setting is not built, and the RTL rejects it
    ==========================  ==================================================================
