@@ -155,12 +155,13 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 
 # hand-off views: one session for each corner, so that no view takes another corner's delays
 $(STAMP_DIR)/handoff_inputs: FORCE $(BUILD_DIR)/6_final.gds
-	@flow/stamp.sh $@ flow/handoff.tcl flow/handoff_corner.tcl flow/setup_release.sh $(PLATFORM_DIR)/release.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) "openroad=$(OPENROAD_VERSION)"
+	@flow/stamp.sh $@ flow/handoff.tcl flow/handoff_transitions.tcl flow/handoff_corner.tcl flow/setup_release.sh $(PLATFORM_DIR)/release.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) "openroad=$(OPENROAD_VERSION)"
 
 $(STAMP_DIR)/handoff: $(STAMP_DIR)/handoff_inputs
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
 	$(OPENROAD) flow/handoff.tcl > $(LOG_DIR)/7_handoff.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff.log; exit 1; }
 	for corner in SS TT FF; do \
+		HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_transitions.tcl > $(LOG_DIR)/7_handoff_transitions_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff_transitions_$$corner.log; exit 1; }; \
 		HANDOFF_CORNER=$$corner $(OPENROAD) flow/handoff_corner.tcl > $(LOG_DIR)/7_handoff_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/7_handoff_$$corner.log; exit 1; }; \
 	done
 	cp $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) flow/setup_release.sh $(HANDOFF_DIR)/
@@ -186,11 +187,13 @@ signoff: gds handoff
 	    $(OPENROAD) scripts/check_sram_pin_markers.tcl || status=1; \
 	for corner in SS TT FF; do \
 		CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_CORNER=$$corner CHECK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef \
-		CHECK_LIBERTY=$(HANDOFF_DIR)/lairg_spd_$$corner.lib $(OPENROAD) scripts/compare_port_timing.tcl || status=1; \
+		CHECK_LIBERTY=$(HANDOFF_DIR)/lairg_spd_$$corner.lib CHECK_TRANSITIONS=$(HANDOFF_DIR)/lairg_spd_transitions_$$corner.sdc \
+		$(OPENROAD) scripts/compare_port_timing.tcl || status=1; \
 	done; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_slvt.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
-	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
+	    SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
 	scripts/check_withdrawn_shape.sh $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v $(HANDOFF_DIR)/* constraints/func.sdc constraints/shift.sdc || status=1; \
 	exit $$status

@@ -23,9 +23,19 @@ set channel [open $::env(SDC_FUNC)]
 set constraints [read $channel]
 close $channel
 set loads [regexp -all -inline -line {^set_load .*$} $constraints]
+set constraints [regsub -all -line {^set_load .*$} $constraints ""]
+
+# the views count from the pins: the stand-in driver ahead of every input, clocks included, gives way to the
+# transition that it gives each pin at the sign-off (flow/handoff_transitions.tcl), so that no arc holds its delay
+if {[regsub -all -line {^set_driving_cell .*\[all_inputs\]$} $constraints "" constraints] != 1} {
+    error "the functional SDC holds no single set_driving_cell line on all inputs"
+}
+set channel [open $handoff_dir/lairg_spd_transitions_$corner.sdc]
+append constraints "\n" [read $channel]
+close $channel
 set view_sdc $build_dir/lairg_spd_views_$corner.sdc
 set channel [open $view_sdc w]
-puts -nonewline $channel [regsub -all -line {^set_load .*$} $constraints ""]
+puts -nonewline $channel $constraints
 close $channel
 set ::clock_tree_built 1
 read_sdc $view_sdc
@@ -40,7 +50,7 @@ set model $build_dir/lairg_spd_${corner}_model.lib
 write_timing_model -library_name lairg_spd_$corner -cell_name lairg_spd $model
 
 # write_timing_model sets the SDC's derates aside, so every check and output arc is taken again from the flat
-# timing with the sign-off's drivers, loads and derates
+# timing with the sign-off's loads and derates and the pins' transitions
 foreach line $loads {
     eval $line
 }

@@ -8,9 +8,9 @@ set block [ord::get_db_block]
 suppress_message STA 1212
 suppress_message STA 1111
 
-# slow and fast libraries
-define_corners ss ff
-foreach corner {ss ff} {
+# slow, typical and fast libraries
+define_corners ss tt ff
+foreach corner {ss tt ff} {
     set suffix [string toupper $corner]
     foreach vt {RVT LVT SLVT} {
         foreach group {INVBUF AO OA SIMPLE SEQ} {
@@ -18,7 +18,7 @@ foreach corner {ss ff} {
         }
     }
 
-    # the macros have a typical view only, which serves both corners
+    # the macros have a typical view only, which serves every corner
     foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_2048x39} {
         read_liberty -corner $corner $library_dir/$macro.lib
     }
@@ -32,7 +32,7 @@ unset_timing_derate
 
 # parasitics
 set spef_given 0
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
     set variable SPEF_[string toupper $corner]
     if {[info exists ::env($variable)]} {
         read_spef -corner $corner $::env($variable)
@@ -44,8 +44,8 @@ if {$spef_given == 0} {
     source build/platform/asap7/setRC.tcl
     estimate_parasitics -placement
     puts "parasitics: estimated from placement with the platform wire RC, no SPEF given"
-} elseif {$spef_given == 1} {
-    puts "CLOCK TREE FAIL: a SPEF for one corner only"
+} elseif {$spef_given != 3} {
+    puts "CLOCK TREE FAIL: SPEF for $spef_given of the three corners only"
     exit 1
 }
 
@@ -90,7 +90,7 @@ foreach clock {clk ring_clk} {
 
     # register and macro clock pins
     set sinks [all_registers -clock_pins -clock $clock]
-    foreach corner {ss ff} {
+    foreach corner {ss tt ff} {
         set latencies {}
         foreach pin $sinks {
             set arrival [latency $pin $clock $corner]
@@ -118,4 +118,4 @@ if {$failures} {
     puts "CLOCK TREE FAIL: $failures faults"
     exit 1
 }
-puts "CLOCK TREE PASS: clk and ring_clk measured at ss and ff"
+puts "CLOCK TREE PASS: clk and ring_clk measured at ss, tt and ff"

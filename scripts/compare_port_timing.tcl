@@ -1,10 +1,10 @@
-foreach variable {PLATFORM_DIR SDC_FUNC CHECK_DB CHECK_CORNER CHECK_SPEF CHECK_LIBERTY} {
+foreach variable {PLATFORM_DIR SDC_FUNC CHECK_DB CHECK_CORNER CHECK_SPEF CHECK_LIBERTY CHECK_TRANSITIONS} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
         puts "PORT TIMING FAIL: $variable is not set"
         exit 1
     }
 }
-foreach variable {CHECK_DB CHECK_SPEF CHECK_LIBERTY SDC_FUNC} {
+foreach variable {CHECK_DB CHECK_SPEF CHECK_LIBERTY SDC_FUNC CHECK_TRANSITIONS} {
     if {![file readable $::env($variable)]} {
         puts "PORT TIMING FAIL: $::env($variable) cannot be read"
         exit 1
@@ -25,12 +25,36 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_2048x39} {
 }
 read_db $::env(CHECK_DB)
 
+# the views count from the block's pins, so the flat timing here does too: the functional constraints with the
+# stand-in driver ahead of every input taken out, and each pin given the transition that the driver gives it at
+# the sign-off (CHECK_TRANSITIONS, written by flow/handoff_transitions.tcl)
+set channel [open $::env(SDC_FUNC)]
+set constraints [read $channel]
+close $channel
+if {[regsub -all -line {^set_driving_cell .*$} $constraints "" constraints] != 1} {
+    puts "PORT TIMING FAIL: $::env(SDC_FUNC) holds no single set_driving_cell line"
+    exit 1
+}
+set channel [open $::env(CHECK_TRANSITIONS)]
+set transitions [read $channel]
+close $channel
+set given [regexp -all -line {^set_input_transition -(rise|fall) -(max|min) [0-9.]+ \[get_ports \{[^\}]+\}\]$} $transitions]
+if {$given != 4 * [llength [all_inputs]]} {
+    puts "PORT TIMING FAIL: $::env(CHECK_TRANSITIONS) gives $given transitions for [llength [all_inputs]] inputs"
+    exit 1
+}
+set channel [file tempfile pin_sdc]
+puts $channel $constraints
+puts $channel $transitions
+close $channel
+
 # the sign-off's order: parasitics, constraints, and the parasitics again
 # the port delays count from the register nearest the mean clock arrival, which the SDC chooses as it is read,
 # and without parasitics it would choose another
 read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $pin_sdc
+file delete $pin_sdc
 read_spef $::env(CHECK_SPEF)
 report_worst_slack -max
 report_worst_slack -min
@@ -150,7 +174,7 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $view]]] {
     dict set rows [lrange $key 0 2] 1
 }
 puts ""
-puts "port timing at $corner: flat layout with [file tail $::env(CHECK_SPEF)] against [file tail $::env(CHECK_LIBERTY)], ps"
+puts "port timing at $corner: flat layout with [file tail $::env(CHECK_SPEF)], from the pins, against [file tail $::env(CHECK_LIBERTY)], ps"
 puts [format "%-20s %-6s %-8s %10s %10s %10s %10s %8s" port arc clock "flat rise" "view rise" "flat fall" "view fall" diff]
 set failures 0
 set compared 0
@@ -190,7 +214,7 @@ foreach row [lsort -dictionary -index 0 [lsort -index 1 [dict keys $rows]]] {
 }
 
 puts ""
-puts "worst slack of each port group at $corner, ps"
+puts "worst slack of each port group at $corner, from the pins without the stand-in driver, ps"
 puts [format "%-16s %10s %10s" group setup hold]
 foreach group [lsort -unique [lmap key [dict keys $slacks] { lindex $key 0 }]] {
     set cells {}
