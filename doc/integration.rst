@@ -131,15 +131,21 @@ hold check, and only the wire from the port to the first synchroniser
 stage is bounded.
 
 The Liberty views give each clocked input a setup and a hold arc and each
-output one clock-to-output arc, all from the block's clock pin. They hold
-the block's own clock insertion delay, the sign-off's 5 % cell and net
-derates and 10 % SRAM derate, the input slew of the sign-off's driver and,
-for an output, a table over the load that gives the flat arrival at the
-sign-off load. The chip must therefore not derate the block's arcs a second
-time. A clock-to-output arc gives the latest arrival only, so a hold check
-at the receiver must rest on the hold slack above rather than on the view.
-In handoff_01 every arc of the three views matched the flat routed block
-with the sign-off parasitics to within 0.01 ps.
+output one clock-to-output arc, all from the block's clock pin. They count
+from the block's pins: the stand-in driver of the sign-off is taken out of
+every arc, and each input pin is given instead the transition that the
+driver gives it at the sign-off, which ``lairg_spd_transitions_<corner>.sdc``
+beside the views states. The chip's timer therefore counts its own driver
+into each pin, clock pins included, and nothing twice. The arcs hold the
+block's own clock insertion delay from its clock pin, the sign-off's 5 %
+cell and net derates and 10 % SRAM derate and, for an output, a table over
+the load that gives the flat arrival at the sign-off load. The chip must
+therefore not derate the block's arcs a second time. A clock-to-output arc
+gives the latest arrival only, so a hold check at the receiver must rest on
+the hold slack above rather than on the view. The stand-in driver's delay
+at the clock port, which the views leave out, is 6.7 ps at ``clk`` and
+18.3 ps at ``ring_clk`` at SS, 4.5 and 10.9 ps at TT, and 3.3 and 7.1 ps at
+FF (handoff_02, the clock-to-output shift).
 
 Clocks and resets
 -----------------
@@ -165,13 +171,12 @@ derates, with the sign-off's parasitics. TT was not measured. At the port
 registers ``clk`` arrives within 50 ps of their mean at SS, which the
 sign-off checks.
 
-Every insertion delay here, and every arc of the views, assumes the
-sign-off's ``BUFx2_ASAP7_75t_R`` on the clock port. Against an ideal edge
-at the port, its slew delays the earliest ``clk`` sink by 22.5 ps and the
-latest by 23.5 ps at SS (handoff_01). A stronger clock driver on the chip
-therefore shortens the insertion delay, which makes the input setup arcs of
-the views optimistic and their hold and clock-to-output arcs pessimistic by
-up to that amount.
+The insertion delays here count from the clock's edge at the port with the
+sign-off's stand-in ``BUFx2_ASAP7_75t_R`` ahead of it, as the sign-off
+times the block. The views count from the pin instead, so they hold these
+figures less that driver's delay, given under Port timing; a chip clock
+whose transition at the pin differs from the one stated beside the views
+moves the first tree stage a little.
 
 ``rst_n`` enters at the south edge beside ``clk`` and ``ring_rst_n`` at the
 north edge beside ``ring_clk``. Both are active low and asserted
@@ -287,6 +292,8 @@ then runs the whole sign-off.
    ``lairg_spd_FF.spef``
    ``lairg_spd.v``                   scan-inserted netlist
    ``lairg_spd_power.v``             the same netlist with supply connections
+   ``lairg_spd_transitions_SS.sdc``  input transitions at each pin under which the
+   ``..._TT.sdc``, ``..._FF.sdc``    views of that corner were written
    ``func.sdc``, ``shift.sdc``       constraints of the functional and shift modes
    ``setup_release.sh``              release set-up script
    ================================  ===================================================

@@ -13,3 +13,4 @@ outline_01,global route of the first pass's outline with the bump grid (trial be
 cts_04,tree stage trials from route_04's placement (best A2b; global route figures),-21.60,,0.70,0,,4664.4,,cts_04_attempts.rst
 route_05,detailed route (0 markers) and two ECO rounds on the smallest outline and the bump grid,2.82,0.00,5.02,0,0,4731.9,,route_05_closure.rst
 signoff_03,GDS and whole sign-off (working build); SIGNOFF OPEN with drc (tool rows) and the die area goal,2.82,0.00,4.60,0,736,4731.9,51.8,signoff_03.rst
+handoff_02,hand-off views counted from the pins on the layout of signoff_03 (views and port comparison only),,,,,,,,handoff_02_pin_views.rst

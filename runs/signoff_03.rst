@@ -65,8 +65,13 @@ SS and 209 to 268 ps at FF, ``ring_clk`` 97.5 to 101.1 ps and 54.4 to
 58.2 ps) and the withdrawn-shape search over 18 views.
 
 The mutant check passed with one survivor, an inverted bit 55 of the node
-holding register at the write data of the level 1 bank, which no test
-reads back through a lookup that uses that bit; it is not yet mended by a
-better test. The clock skew over all ``clk`` sinks grew from 56 to 83 ps
-at SS, since the port registers' delay chains and the ECO's hold buffers
-moved sinks, while every port register stays within 50 ps of their mean.
+holding register at the write data of the level 1 bank. Bits 62:28 of a
+node are ignored by the format and each level keeps only bit 63 and bits
+27:0 of what it reads (``node_keep`` in the package), so the inverted bit
+is stored and never read, and no test at the ports can see it (as
+function_01 found). The sign-off's set-aside analysis did not decide it, so
+it counts as a survivor within the bars.
+
+The clock skew over all ``clk`` sinks grew from 56 to 83 ps at SS, since
+the port registers' delay chains and the ECO's hold buffers moved sinks,
+while every port register stays within 50 ps of their mean.
