@@ -9,11 +9,14 @@ through its north edge from one slice to the next. Clock, reset and scan
 enter at the south edge. The function and the ports are specified in
 "Lairg-SPD specification" and "Lairg-SPD interface".
 
-Every figure below names the run that made it. signoff_03 is the whole
-``make signoff`` run of commit 5b02afe on the layout of route_05, and
-handoff_01 is the first trial of the hand-off views with their port timing
-comparison, on the earlier layout of signoff_02. The block is not signed
-off, and the items still open are listed at the end. Every timing, power and drop figure rests on the kit's
+This note describes release 1.0, commit d55949d. Every figure below names
+the run that made it. signoff_04 is the release run: one ``make signoff``
+of that commit from a clean checkout with an empty ``build/``, which built
+the layout, the hand-off views and every check. handoff_02 is the trial of
+the views counted from the pins on the same layout, and handoff_01 the
+first trial of the views, on the earlier layout of signoff_02. The block is
+not signed off: signoff_04 ends SIGNOFF OPEN, and the items still open are
+listed at the end. Every timing, power and drop figure rests on the kit's
 SRAM models, which have a typical view only and are read at every corner
 with a 10 % derate, so these figures are estimates.
 
@@ -95,10 +98,11 @@ output with 2 fF, except ``result_*`` with 8 fF and ``ring_out_*`` with
 4 fF. The slack is what the block leaves inside the budget, the worst over
 every path of the port group. Setup binds at SS and hold at FF, which are
 the worst of the three corners for every group. The figures come from the
-port timing comparison of signoff_03, which timed the final layout flat with
-the sign-off's own parasitics and the committed functional SDC.
+hand-off stage of signoff_04, which timed the final layout flat with the
+same extraction as the sign-off and the committed functional SDC, stand-in
+drivers included (``build/lairg_spd/reports/port_slack_<corner>.txt``).
 
-.. table:: Port budgets and slack (signoff_03, estimates)
+.. table:: Port budgets and slack (signoff_04, estimates)
 
    ===============================  ====================  =============  ==============
    ports                            budget outside        setup at SS    hold at FF
@@ -146,6 +150,9 @@ the hold slack above rather than on the view. The stand-in driver's delay
 at the clock port, which the views leave out, is 6.7 ps at ``clk`` and
 18.3 ps at ``ring_clk`` at SS, 4.5 and 10.9 ps at TT, and 3.3 and 7.1 ps at
 FF (handoff_02, the clock-to-output shift).
+In signoff_04 every one of the 1,720 arcs of each view matched the flat
+routed block timed from the pins with the sign-off's parasitics of its
+corner to within 0.01 ps.
 
 Clocks and resets
 -----------------
@@ -157,17 +164,18 @@ and has its own small tree. The two clocks are asynchronous, and every
 crossing inside the block goes through a synchroniser or is qualified by
 one.
 
-.. table:: Clock insertion delay (signoff_03, estimates)
+.. table:: Clock insertion delay (signoff_04, estimates)
 
    ======  ===============  =================  ==================
    corner  ``clk`` mean     ``clk`` sinks      ``ring_clk`` sinks
    ======  ===============  =================  ==================
    SS      397 ps           349 to 433 ps      97.5 to 101.1 ps
+   TT      296 ps           259 to 325 ps      69.8 to 73.5 ps
    FF      238 ps           209 to 268 ps      54.4 to 58.2 ps
    ======  ===============  =================  ==================
 
 The figures are the project's clock tree check over every sink, without
-derates, with the sign-off's parasitics. TT was not measured. At the port
+derates, with the sign-off's parasitics. At the port
 registers ``clk`` arrives within 50 ps of their mean at SS, which the
 sign-off checks.
 
@@ -200,7 +208,7 @@ Scan
 Every flip-flop is on one of 16 chains, which are stitched after placement.
 No chain mixes clocks or ends on the first stage of a synchroniser.
 
-.. table:: Scan chains (signoff_03)
+.. table:: Scan chains (signoff_04)
 
    ===============================  ============  =====
    chains                           clock         flops
@@ -217,7 +225,7 @@ a shift reads and writes no table and every flop is clocked. The scan flops
 drive their chains from an inverting output, so the bit seen at
 ``scan_out`` may be the inverse of the bit shifted in, as the chain's
 netlist gives it. The functional outputs carry no meaning while
-``scan_en`` is high. In signoff_03 the shift simulation of the routed
+``scan_en`` is high. In signoff_04 the shift simulation of the routed
 netlist passed through all 16 chains.
 
 Power
@@ -252,7 +260,7 @@ rail beneath it. The M9 columns stand under these bump columns. The
 ``VSS`` column at x = 0 lies on the west edge and has three straps,
 starting at the core's edge.
 
-.. table:: Power and drop (signoff_03, estimates)
+.. table:: Power and drop (signoff_04, estimates)
 
    ==========================  ===============================================
    figure                      value
@@ -327,10 +335,12 @@ read from the 12 rule macros at one address.
 Open items
 ----------
 
-No release has been made: the release run from a clean checkout has not
-been made, and signoff_03 ends SIGNOFF OPEN.
+Release 1.0 is not signed off: signoff_04 ends SIGNOFF OPEN with 25
+checks passed, the DRC deck's markers at the SRAM pins and the die area
+goal open. Its figures equal those of signoff_03, the same command in the
+working build.
 
-.. table:: Open items (signoff_03)
+.. table:: Open items (signoff_04)
 
    ==========================  ==================================================================
    item                        figure and cause
@@ -348,4 +358,8 @@ been made, and signoff_03 ends SIGNOFF OPEN.
    hold margin                 +4.6 ps at TT, +5.0 ps at FF and +5.4 ps at SS, little margin
                                for a hierarchy or for other SRAM views
    three rule lanes            the fallback setting is not built, and the RTL rejects it
+   view checks                 the Liberty views are compared with the project's own flat timing,
+                               which shares their arc definition; no other timer has read them
+   mutant survivor             one inverted node bit that a tree bank stores and nothing reads,
+                               which no test at the ports can see
    ==========================  ==================================================================

@@ -14,3 +14,4 @@ cts_04,tree stage trials from route_04's placement (best A2b; global route figur
 route_05,detailed route (0 markers) and two ECO rounds on the smallest outline and the bump grid,2.82,0.00,5.02,0,0,4731.9,,route_05_closure.rst
 signoff_03,GDS and whole sign-off (working build); SIGNOFF OPEN with drc (tool rows) and the die area goal,2.82,0.00,4.60,0,736,4731.9,51.8,signoff_03.rst
 handoff_02,hand-off views counted from the pins on the layout of signoff_03 (views and port comparison only),,,,,,,,handoff_02_pin_views.rst
+signoff_04,release 1.0 (commit d55949d): make signoff from a clean checkout with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal,2.82,0.00,4.60,0,736,4731.9,51.8,signoff_04_release_1_0.rst

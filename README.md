@@ -6,52 +6,63 @@ root stage and six levels, compares up to eight rules on a four-lane rule
 scanner, reads the winning policy and returns a 56-bit result exactly 23
 cycles later. Tables are written over the line card's 100 MHz register ring.
 The block is one flat level, `lairg_spd`, in ASAP7 at 1.0 GHz, with 19 SRAM
-macros. It is not signed off: the last sign-off run ends SIGNOFF OPEN.
+macros. Release 1.0 is commit d55949d. It is not signed off: its sign-off run,
+`signoff_04`, ends SIGNOFF OPEN.
 
 ![Routed block: tree banks at the west, the three pairs of rule columns, the policy table at the east](runs/lairg_spd_route.png)
 
 ## Targets and results
 
 Figures are from the run named in each row (records in `runs/`).
-`signoff_03` is the whole `make signoff` run of commit 5b02afe in the
-working build, whose stages were each built from committed files and redone
-whenever their inputs' content changed (`route_05` records the stages).
-The release run of the same command from a clean checkout with an empty
-`build/` did not fit into the time that was left and has not been made, so
-no release is named yet. `outline_01`, `synth_01` and `cts_04` are trials.
-Every timing, power and drop figure rests on the kit's typical-only SRAM
-views with a 10% derate, so those figures are estimates.
+Release 1.0 is commit d55949d, and `signoff_04` is its release run: one
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with
+an empty `build/` and an empty home folder, which took 3 h 6 min
+(`runs/signoff_04_release_1_0.rst`). `runs/signoff.csv` holds the figures
+that it recorded. Its figures equal those of `signoff_03`, the same command
+in the working build at commit 5b02afe. `outline_01`, `synth_01` and
+`cts_04` are trials. Every timing, power and drop figure rests on the kit's
+typical-only SRAM views with a 10% derate, so those figures are estimates.
 
-The block is not signed off. `signoff_03` ends SIGNOFF OPEN with 27
-checks passed and two open, each listed in `signoff/pending`: the DRC deck's
-M4.S.2 and M4.W.5 markers, which all lie on the SRAM abstracts' own LEF pins
-and are listed as a fault of the sign-off command (`runs/drc_01_sram_pins.rst`,
-with the project's marker check standing in), and the die area goal, which
-the macros make unreachable. The clock skew goal, the starting utilization,
-the thin hold margin and the untried three-lane setting are listed misses
-too. The RTL is frozen at commit 9f15eeb (`runs/rtl_freeze.rst`).
+The block is not signed off. `signoff_04` ends SIGNOFF OPEN with 25
+checks passed and two open, each listed in `signoff/pending`:
+
+- `drc`: the deck's 476 M4.S.2 and 260 M4.W.5 markers, which all lie on the
+  SRAM abstracts' own LEF pins and are listed as a fault of the sign-off
+  command (`runs/drc_01_sram_pins.rst`); the project's marker check stands
+  in and passed on all 736.
+- `goals`: the die area goal, which no outline that holds the macros can
+  meet (`runs/outline_01.rst`).
+
+The clock skew goal, the starting utilization, the thin hold margin and the
+untried three-lane setting are listed misses too. The lock check was not
+applicable in the clean clone, which has no locked limits beside it; run
+alone on the same `signoff/` files it passed. The RTL is frozen at commit
+9f15eeb (`runs/rtl_freeze.rst`).
+
+The picture above is the routed layout of `signoff_04`, drawn by
+`scripts/layout_picture.tcl` without the supply grid.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | setup slack +2.8 ps at SS, func and shift | signoff_03 | met (estimate) |
-| hold at SS and FF | 8 ps uncertainty | hold slack +5.4 ps at SS, +5.0 ps at FF, +4.6 ps at TT | signoff_03 | met (estimate), thin margin listed |
-| clock skew goal | 30 ps | clk 349 to 433 ps at SS (83 ps), 209 to 268 ps at FF (59 ps); port registers within 50 ps | signoff_03 | miss, listed |
-| ring clock | 100 MHz, 300 ps uncertainty | within the slack above | signoff_03 | met |
-| scan shift | 100 MHz, 16 chains | 15 chains of 431 or 432 clk flops, 1 of 75 ring_clk flops; shift mode timed, shift simulation through all chains passed | signoff_03 | met |
-| latency | fixed, at most 24 | 23 in every result, on RTL and netlists | signoff_03 | met |
-| throughput | one key every two cycles | 2.0 cycles per key, sustained | signoff_03 | met |
-| coverage | 90% of lines and branches | 100% and 100% | signoff_03 | met |
-| mutants | 85% of 30, 70% of 20 in control | passed; one survivor on a node holding register bit into a tree bank | signoff_03 | met, survivor listed |
-| outline | twice as wide as tall | 340.74 x 170.37 um die, 338.58 x 168.21 um core, the smallest that the macros allow | outline_01, signoff_03 | met |
-| die area goal | at most 52,574 um2 | 58,052 um2 | signoff_03 | miss, listed: the macros need a taller core |
-| starting utilization | 53% | 48.8% at the floorplan, 51.8% routed | route_05, signoff_03 | miss, listed |
-| cells | about 24,000 planned, at most 48,000 | 22,233 at synthesis, 31,662 routed | signoff_03 | met |
-| SRAM macros | at most 24, no withdrawn shape | 19; no 256x256 in any of the 18 hand-off views | signoff_03 | met |
-| Vt mix | SLVT at most 35% of cells | 0.4% | signoff_03 | met |
-| static IR drop | at most 2% per rail, 2 mW per macro | VDD 0.77% (5.38 mV), VSS 0.80% (5.63 mV), bump sites on a 50 um grid | signoff_03 | met (estimate) |
-| routing | signals M1 to M7, power M8 and M9 | no router marker, routing and LVS checks passed; deck: 476 M4.S.2 and 260 M4.W.5 markers, all on the SRAM abstracts' pins | signoff_03 | open, listed as a tool fault |
-| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained and met; least slack setup +123 ps at SS (`key_valid`), hold +10.8 ps at FF (`key_data`) | signoff_03 | met (estimate) |
-| power | workload at 1 GHz | 110.3 mW, of which about 92 mW in the SRAMs | signoff_03 | estimate |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | setup slack +2.8 ps at SS, func and shift | signoff_04 | met (estimate) |
+| hold at SS and FF | 8 ps uncertainty | hold slack +5.4 ps at SS, +5.0 ps at FF, +4.6 ps at TT | signoff_04 | met (estimate), thin margin listed |
+| clock skew goal | 30 ps | clk 349 to 433 ps at SS (83 ps), 259 to 325 ps at TT (66 ps), 209 to 268 ps at FF (59 ps); port registers within 50 ps | signoff_04 | miss, listed |
+| ring clock | 100 MHz, 300 ps uncertainty | within the slack above | signoff_04 | met |
+| scan shift | 100 MHz, 16 chains | 15 chains of 431 or 432 clk flops, 1 of 75 ring_clk flops; shift mode timed, shift simulation through all chains passed | signoff_04 | met |
+| latency | fixed, at most 24 | 23 in every result, on RTL and netlists | signoff_04 | met |
+| throughput | one key every two cycles | 2.0 cycles per key, sustained | signoff_04 | met |
+| coverage | 90% of lines and branches | 100% and 100% | signoff_04 | met |
+| mutants | 85% of 30, 70% of 20 in control | passed; one survivor, a node bit that a tree bank stores and nothing reads, so no port test can see it | signoff_04 | met, survivor listed |
+| outline | twice as wide as tall | 340.74 x 170.37 um die, 338.58 x 168.21 um core, the smallest that the macros allow | outline_01, signoff_04 | met |
+| die area goal | at most 52,574 um2 | 58,052 um2 | signoff_04 | miss, listed: the macros need a taller core |
+| starting utilization | 53% | 48.8% at the floorplan, 51.8% routed | route_05, signoff_04 | miss, listed |
+| cells | about 24,000 planned, at most 48,000 | 22,233 at synthesis, 31,662 routed | signoff_04 | met |
+| SRAM macros | at most 24, no withdrawn shape | 19; no 256x256 in any of the 20 hand-off views and inputs searched | signoff_04 | met |
+| Vt mix | SLVT at most 35% of cells | 0.4% | signoff_04 | met |
+| static IR drop | at most 2% per rail, 2 mW per macro | VDD 0.77% (5.38 mV), VSS 0.80% (5.63 mV), bump sites on a 50 um grid | signoff_04 | met (estimate) |
+| routing | signals M1 to M7, power M8 and M9 | no router marker, routing and LVS checks passed; deck: 476 M4.S.2 and 260 M4.W.5 markers, all on the SRAM abstracts' pins | signoff_04 | open, listed as a tool fault |
+| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained and met; least slack setup +123 ps at SS (`key_valid`), hold +10.8 ps at FF (`key_data`) | signoff_04 | met (estimate) |
+| power | workload at 1 GHz | 110.3 mW, of which about 92 mW in the SRAMs | signoff_04 | estimate |
 
 ## Memory map
 
@@ -89,10 +100,12 @@ result from a clean checkout to GDS and the hand-off views, then runs the
 whole sign-off and the project's own checks: scan shift, four-state, the
 SRAM pin markers of the DRC deck, the port timing of each Liberty view,
 SLVT share, floorplan, clock tree and the withdrawn shape. It takes about
-three and a half hours on 8 threads. `make handoff` writes the hand-off
+three hours on 8 threads. `make handoff` writes the hand-off
 views into `build/lairg_spd/handoff/`: GDS, LEF, Liberty and SPEF at SS,
-TT and FF, the scan-inserted netlist with and without supplies, the SDC of
-both modes and the release set-up script (`doc/integration.rst`).
+TT and FF (the Liberty counted from the block's pins, with the input
+transitions that it was written under beside it), the scan-inserted netlist
+with and without supplies, the SDC of both modes and the release set-up
+script (`doc/integration.rst`).
 
 Tools that the project needs, all installed on the build machine: the
 `signoff` command (the project's sign-off), Yosys with read_slang,
