@@ -155,7 +155,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMP_DIR)/gds
 
 # hand-off views: one session for each corner, so that no view takes another corner's delays
 $(STAMP_DIR)/handoff_inputs: FORCE $(BUILD_DIR)/6_final.gds
-	@flow/stamp.sh $@ flow/handoff.tcl flow/handoff_transitions.tcl flow/handoff_corner.tcl flow/setup_release.sh $(PLATFORM_DIR)/release.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) "openroad=$(OPENROAD_VERSION)"
+	@flow/stamp.sh $@ flow/handoff.tcl flow/handoff_session.tcl flow/handoff_transitions.tcl flow/handoff_corner.tcl flow/setup_release.sh $(PLATFORM_DIR)/release.txt $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) "openroad=$(OPENROAD_VERSION)"
 
 $(STAMP_DIR)/handoff: $(STAMP_DIR)/handoff_inputs
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)

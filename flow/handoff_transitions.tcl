@@ -5,22 +5,7 @@
 # that transition of every input, at each edge and on each side, as set_input_transition lines, and reports the
 # worst slack of each port group under the sign-off's own constraints. The transitions file is
 # generated at every run, not committed, and handed over beside the views, whose characterization it states.
-set platform_dir $::env(PLATFORM_DIR)
-set build_dir $::env(BUILD_DIR)
-set handoff_dir $build_dir/handoff
-set corner $::env(HANDOFF_CORNER)
-set_thread_count $::env(THREADS)
-suppress_message STA 1212
-
-foreach vt {R L SL} {
-    foreach group {INVBUF AO OA SIMPLE SEQ} {
-        read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]] 0]
-    }
-}
-foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_2048x39} {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
-read_db $build_dir/6_final.odb
+source [file join [file dirname [info script]] handoff_session.tcl]
 
 # the sign-off's order: parasitics, constraints, and the parasitics again
 read_spef $handoff_dir/lairg_spd_$corner.spef
