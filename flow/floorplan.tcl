@@ -218,8 +218,13 @@ set ring_pins [concat ring_clk ring_rst_n ring_in_valid ring_in_sop [bus ring_in
                       ring_out_valid ring_out_sop [bus ring_out_data 32]]
 spread_pins $ring_pins north $tree_west $tree_east
 
-# core clock and reset in the gap west of the rule columns, scan in the tree channel
-spread_pins {rst_n clk} south $tree_east $rule_west
+# core reset in the gap west of the rule columns, scan in the tree channel
+spread_pins {rst_n} south $tree_east $rule_west
+
+# core clock under the middle rule channel, where the clock trunk rises to its hub; the taps at either end
+# of the block are then about 180 um away along the trunk, against 230 um from the gap
+set middle_channel [expr {$rule_west + $pair_pitch + $rule_width + $channel / 2.0}]
+spread_pins {clk} south [expr {$middle_channel - 1.0}] [expr {$middle_channel + 1.0}]
 set scan_pins [concat scan_en [bus scan_in 16] [bus scan_out 16]]
 spread_pins $scan_pins south [expr {$west_stack + $bank_width + 2}] [expr {$east_stack - 2}]
 
