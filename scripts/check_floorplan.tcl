@@ -60,6 +60,7 @@ proc zone {from to} {
 }
 set tree_zone [zone 15 90]
 set gap_zone [zone 90 98.2]
+set clock_zone [zone 175.36 197.25]
 set rule_pairs [dict create a [zone 98.2 153.55] b [zone 158.55 213.85] c [zone 218.85 274.2]]
 set policy_zone [zone 297.4 338.4]
 
@@ -167,10 +168,16 @@ foreach bterm [$block getBTerms] {
             if {$side ne [expected_side $name]} {
                 lappend side_faults "$name on $side"
             }
-            if {$name in {clk rst_n}} {
+            if {$name eq "rst_n"} {
                 lassign $gap_zone from to
                 if {$x < $from || $x > $to} {
                     lappend side_faults "$name at x [format %.2f $x], outside the gap"
+                }
+            }
+            if {$name eq "clk"} {
+                lassign $clock_zone from to
+                if {$x < $from || $x > $to} {
+                    lappend side_faults "$name at x [format %.2f $x], outside the channel of rule part b"
                 }
             }
             if {[string match ring_* $name]} {
