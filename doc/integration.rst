@@ -80,7 +80,9 @@ edge, from the south-west corner.
            ``ring_out_data[0]`` to ``[31]``
    south   ``scan_en``, ``scan_in[0]`` to ``[15]``,           M5     x = 35.39 to 71.77   chip test controller
            ``scan_out[0]`` to ``[15]``
-   south   ``rst_n``, ``clk``                                 M5     x = 93.13 and 97.21  chip reset and clock
+   south   ``rst_n``                                          M5     x = 95.20            chip reset
+   south   ``clk``                                            M5     x = 187.26           chip clock, under the rule B
+                                                                                          channel
    ======  =================================================  =====  ===================  ==============================
 
 The west pins are about 0.52 um apart, so the parser's key pins must meet

@@ -453,7 +453,7 @@ outline holds the rule columns.
                               within a stack, level logic and key
                               stages in the channel between; ring logic, write
                               assembler and node holding register above the stacks
-   gap               8.2 um   key field buses turn east; clock pin on the south edge
+   gap               8.2 um   key field buses turn east; reset pin on the south edge
    rules             176 um   part A, B and C column pairs facing 22 um channels,
                               5 um between pairs, rows at the north and south edges
    merge             23.2 um  lane merge, first-match choice, policy address,
@@ -470,17 +470,57 @@ crossings, about 400 tracks against some 2,600 that M6 offers over a column.
 Clocking
 --------
 
-``clk`` enters on the south edge in the gap west of the rule columns and is
-built as one balanced tree over the flip-flops, the clock gates and the 19
-macro clock pins, with LVT buffers and a skew goal of 30 ps. The tree
-builder would give the SRAMs a tree of their own, clocked well before the
-flops, so their clock pins are taken off before the build and each is then
-driven by a buffer beside the nearest register leaf of its branch. A
-balancing step after the build delays every branch whose sinks all arrive
-early, against the 98th percentile of the sink arrivals at SS. ``ring_clk``
-enters on the north edge and has its own small tree. The two clocks are
-asynchronous. Every crossing goes through a synchroniser or is qualified by
-one, and its delay is bounded at 1 ns.
+``clk`` enters on the south edge under the channel of rule part B, in the
+middle of the block, and is distributed over a buffered trunk to one tap in
+every logic channel. A root buffer at the pin drives a riser to the middle
+of the core, where two arm drivers stand side by side. The west arm runs
+along the middle of the core to the taps of the B channel, the A channel,
+the gap, the tree channel and the key entry strip, and the east arm to the
+taps of the C channel, the merge zone and the result zone. The 5 um gaps
+between the column pairs hold no register and get no tap. Each arm
+is a single net, since its wire costs about 8 ps per 60 um at SS where a
+buffer stage costs about 25 ps. The trunk nets take double spacing. The
+tree script finds the core, the macros and the channels by query: a channel
+is the core between two columns of macros, and a tap stands in the middle
+of its channel at half height, so no trunk buffer, tap or gate stands on a
+macro.
+
+Every sink belongs to the tap of its own channel. Below each tap one buffer
+feeds the channel's free registers, whose tree the tree builder makes, and
+each clock gate whose registers lie in the channel stands beside the tap. A
+gate whose registers spread over several channels is cloned once for each
+further channel. A clone keeps the gate's enable and test enable, so every
+register keeps its enable, and the function, the latency and scan are
+unchanged. The gates take the LVT cell of the clock buffers, in a drive that
+follows their load after the tree is built. The tree builder would give the
+SRAMs a tree of their own, clocked well before the registers, so their
+clock pins are taken off before the build. Each SRAM then gets a leaf
+buffer in the channel at its clock pin, fed by one buffer beside the tap
+for the SRAMs of that channel.
+
+A balancing step follows at SS and FF together. From the top down, a branch
+whose sinks all arrive early at both corners gets a delay buffer at its
+input, a branch whose sinks are all late at FF but not early at SS gets a
+stronger driver, and any other branch is split into its children, against
+the 98th percentile of the sink arrivals at each corner. The goal is 30 ps
+of skew over every ``clk`` sink at SS and at FF on the routed layout.
+
+The insertion delay has a floor set by the pin's distance to the farthest
+sink. From the pin at x = 187.3 um the farthest registers are those of the
+key entry strip near the north-west corner, about 186 um west and 169 um
+north, 355 um of Manhattan distance (from the gap, where the pin stood in
+release 1.0, the farthest were the result registers, about 410 um away). A
+buffered line on M6 and M7 covers about 100 um for each 35 ps at SS, one
+buffer stage and its wire, so the distance alone costs about 125 ps. The
+6,494 ``clk`` sinks then need about four levels of fan-out below the taps,
+each a buffer or gate stage of about 25 ps, another 100 ps. The floor is
+therefore about 225 ps at SS. The trunk's own riser and arm drivers, and
+the delay that the balancing step adds to near channels to match the far
+ones, come on top of it.
+
+``ring_clk`` enters on the north edge and has its own small tree. The two
+clocks are asynchronous. Every crossing goes through a synchroniser or is
+qualified by one, and its delay is bounded at 1 ns.
 
 Each key stage has its own clock gate, enabled by the valid bit that reaches
 it. The gate's test enable is ``scan_en``.
