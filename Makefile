@@ -115,6 +115,7 @@ $(STAMP_DIR)/cts: FORCE $(BUILD_DIR)/4_2_scan.odb
 $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/5_cts.log 2>&1 || { tail -30 $(LOG_DIR)/5_cts.log; exit 1; }
+	CHECK_DB=$@ $(OPENROAD) scripts/check_clock_taps.tcl > $(LOG_DIR)/5_cts_taps.log 2>&1 || { tail -30 $(LOG_DIR)/5_cts_taps.log; exit 1; }
 
 $(STAMP_DIR)/global_route: FORCE $(BUILD_DIR)/5_cts.odb
 	@flow/stamp.sh $@ flow/global_route.tcl flow/corners.tcl $(BUILD_DIR)/5_cts.odb $(SDC_FUNC)
@@ -131,16 +132,27 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMP_DIR)/detail_route
 	$(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/6_2_route.log 2>&1 || { tail -30 $(LOG_DIR)/6_2_route.log; exit 1; }
 
 $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
-	@flow/stamp.sh $@ flow/eco.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
+	@flow/stamp.sh $@ flow/eco.tcl flow/eco_report.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
 
-# ECO rounds on the routed database, each a session of its own, until no endpoint is under its hold floor
+# ECO rounds on the routed database, each a session of its own and then timed at SS, TT and FF, one corner a
+# session as the sign-off times them, until no endpoint is under its hold floor at any corner
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)
 	@for round in 0 1 2; do \
 		echo "ECO round $$round"; \
 		ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_3_eco_$$round.log 2>&1 || { tail -30 $(LOG_DIR)/6_3_eco_$$round.log; exit 1; }; \
+		stage=6_3_eco_$$round; \
+		for corner in SS TT FF; do \
+			ECO_STAGE=$$stage ECO_CORNER=$$corner $(OPENROAD) flow/eco_report.tcl > $(LOG_DIR)/$${stage}_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/$${stage}_$$corner.log; exit 1; }; \
+		done; \
+		for report in timing clocks paths hold; do \
+			cat $(BUILD_DIR)/reports/$${stage}_SS_$$report.txt $(BUILD_DIR)/reports/$${stage}_TT_$$report.txt \
+			    $(BUILD_DIR)/reports/$${stage}_FF_$$report.txt > $(BUILD_DIR)/reports/$${stage}_$$report.txt || exit 1; \
+		done; \
+		cat $(BUILD_DIR)/reports/$${stage}_timing.txt; \
+		cut -d' ' -f1 $(BUILD_DIR)/reports/$${stage}_hold.txt | sort -u | wc -l > $(BUILD_DIR)/$$stage.misses; \
 		last=$$round; \
-		[ "$$(cat $(BUILD_DIR)/6_3_eco_$$round.misses)" -eq 0 ] && break; \
+		[ "$$(cat $(BUILD_DIR)/$$stage.misses)" -eq 0 ] && break; \
 	done; \
 	echo "ECO final from round $$last"; \
 	for view in odb def spef; do cp $(BUILD_DIR)/6_3_eco_$$last.$$view $(BUILD_DIR)/6_final.$$view; done; \
@@ -192,6 +204,7 @@ signoff: gds handoff
 	done; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_slvt.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_clock_taps.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
 	    SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \

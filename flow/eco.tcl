@@ -4,36 +4,48 @@ source [file dirname [info script]]/parasitics.tcl
 # each round is a session of its own, since extraction drops the router's patches from the database in memory
 set round $::env(ECO_ROUND)
 set input [expr {$round == 0 ? "6_2_route" : "6_3_eco_[expr {$round - 1}]"}]
+foreach file [list $build_dir/$input.odb $build_dir/$input.spef] {
+    if {![file exists $file]} {
+        error "$file is missing"
+    }
+}
 read_db $build_dir/$input.odb
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+
+# both corners from the routed database's extraction, read before the constraints, whose port budgets take the
+# mean clock arrival, and again after them, since a net reduced for that arrival keeps its model
+proc read_routed_parasitics {spef} {
+    foreach corner {slow fast} {
+        utl::teeStringBegin
+        set failed [catch {read_spef -corner $corner $spef} message]
+        set log [utl::teeStringEnd]
+        if {$failed || [regexp -line {^.*\[(WARNING|ERROR) (STA|ORD)-\d+\].*$} $log message]} {
+            error "$spef: $message"
+        }
+    }
+}
+read_routed_parasitics $build_dir/$input.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
-set block [ord::get_db_block]
-
-# both corners from the routed database's extraction; one rule set serves both
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$input.spef
-}
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_routed_parasitics $build_dir/$input.spef
 report_stage 6_3_eco_${round}_before
 
-# hold under 5 ps at either corner is mended, and under 12 ps on paths from input ports, whose budgets the
-# sign-off command derives from its own clock arrivals; both cover the few ps by which its extraction differs
+# hold under 5 ps at any corner is mended; the reports at SS, TT and FF read one corner a session, as the
+# sign-off does, so paths from input ports need no floor of their own
 set hold_floor 5
-set port_hold_floor 12
 
 # hold endpoints under their floor at either corner
 proc hold_misses {} {
-    global hold_floor port_hold_floor
+    global hold_floor
     set pins {}
     foreach scene {slow fast} {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
-                              -slack_max $port_hold_floor -sort_by_slack] {
-            set from_port [expr {[string first / [get_full_name [get_property $path_end startpoint]]] < 0}]
-            if {!$from_port && [get_property $path_end slack] >= $hold_floor} {
-                continue
-            }
+                              -slack_max $hold_floor -sort_by_slack] {
             set pin [get_full_name [get_property $path_end endpoint]]
             if {[lsearch -exact $pins $pin] < 0} {
                 lappend pins $pin
@@ -92,22 +104,53 @@ if {$round == 0} {
     }
     puts "eco: [llength $upsized] clock buffers upsized"
 
-    # clk arrival at a pin at SS, in ps
-    proc clock_arrival {pin} {
-        set found ""
+    # clk sink balance: every clk sink is measured without derates, as the clock tree check measures it, against
+    # a window of 15 ps either side of the median at SS and at FF; early register sinks at SS move to a later
+    # leaf of their own branch, or take a small delay that keeps them in both windows
+    set derates [regexp -all -inline -line {^set_timing_derate .*$} [exec cat $::env(SDC_FUNC)]]
+    if {[llength $derates] == 0} {
+        error "$::env(SDC_FUNC) holds no set_timing_derate line to restore"
+    }
+    unset_timing_derate
+
+    # rising clk arrival at a pin, {slow ps fast ps}; the path iterator reads stored arrivals, so the timing is
+    # brought up to date after each change first
+    proc clock_arrivals {pin} {
+        sta::find_timing
+        set found [dict create]
         set paths [[lindex [$pin vertices] 0] path_iterator rise max]
         while {[$paths has_next]} {
             set path [$paths next]
-            if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
-                set found [expr {[$path arrival] * 1e12}]
+            if {[regexp {^\S+ (slow|fast) \S+ clk \^ \(clock prop\)} [$path tag] -> scene]} {
+                dict set found $scene [expr {[$path arrival] * 1e12}]
             }
         }
         $paths finish
+        if {[dict size $found] != 2} {
+            error "no clk arrival at [get_full_name $pin] at both corners"
+        }
         return $found
     }
 
-    # port registers of clk, which the sign-off holds within 50 ps of their mean; the policy stage's gated branch came
-    # out 53 ps early after routing, so the early port registers of each leaf net get a delay chain of their own
+    proc median {values} {
+        set sorted [lsort -real $values]
+        set count [llength $sorted]
+        set middle [expr {$count / 2}]
+        return [expr {$count % 2 ? [lindex $sorted $middle] : ([lindex $sorted $middle-1] + [lindex $sorted $middle]) / 2.0}]
+    }
+
+    proc skew_line {label arrivals} {
+        set line "eco: clk skew $label"
+        foreach scene {slow fast} {
+            set values [lmap {name times} $arrivals {dict get $times $scene}]
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            append line [format ", %s %.1f to %.1f ps (%.1f ps)" $scene $low $high [expr {$high - $low}]]
+        }
+        return $line
+    }
+
+    # port registers of clk, which the sign-off holds within 30 ps of their mean
     set port_pins [dict create]
     proc add_port_registers {path_ends} {
         global port_pins
@@ -129,45 +172,152 @@ if {$round == 0} {
                             -endpoint_path_count 1]
     add_port_registers [find_timing_paths -from [get_ports key_*] -scenes slow -group_path_count 10000 \
                             -endpoint_path_count 1 -unique_paths_to_endpoint]
-    set arrivals [dict create]
-    dict for {name pin} $port_pins {
-        set arrival [clock_arrival $pin]
-        if {$arrival ne ""} {
-            dict set arrivals $name $arrival
-        }
-    }
-    set port_mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / max([dict size $arrivals], 1)}]
-    set early_leaves [dict create]
-    dict for {name arrival} $arrivals {
-        if {$arrival < $port_mean - 20} {
-            set net [[sta::sta_to_db_pin [dict get $port_pins $name]] getNet]
-            dict lappend early_leaves [$net getName] [list $name $arrival]
-        }
-    }
-    set port_delays 0
-    dict for {net sinks} $early_leaves {
-        set names [lmap sink $sinks {lindex $sink 0}]
-        set arrival [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
-        set stages [expr {max(1, round(($port_mean - $arrival) / 25.0))}]
-        set load_pins [lmap name $names {dict get $port_pins $name}]
-        lassign [[sta::sta_to_db_pin [lindex $load_pins 0]] getAvgXY] found x y
-        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set cell [expr {$stage == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-            insert_buffer -buffer_cell $cell -load_pins $load_pins -location $location \
-                -buffer_name clock_port_delay_$port_delays -net_name clock_port_delay_net_$port_delays
-            incr port_delays
 
-            # the buffer's name carries a number that insert_buffer appends, so it is found as the new driver
-            foreach iterm [[[sta::sta_to_db_pin [lindex $load_pins 0]] getNet] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set buffer [[$iterm getInst] getName]
+    proc port_line {label arrivals} {
+        global port_pins
+        set line "eco: port registers $label"
+        foreach scene {slow fast} {
+            set values [lmap name [dict keys $port_pins] {dict get $arrivals $name $scene}]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            set off [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
+            append line [format ", %s mean %.1f ps, farthest %.1f ps off%s" $scene $mean $off [expr {$off > 30 ? " (over 30)" : ""}]]
+        }
+        return $line
+    }
+
+    # sinks by their clock pin
+    set arrivals [dict create]
+    set sink_names [dict create]
+    foreach pin [all_registers -clock_pins -clock clk] {
+        set name [get_full_name $pin]
+        dict set sink_names [sta::sta_to_db_pin $pin] $name
+        dict set arrivals $name [clock_arrivals $pin]
+    }
+    if {[dict size $port_pins] == 0} {
+        error "no port register of clk found"
+    }
+    foreach name [dict keys $port_pins] {
+        if {![dict exists $arrivals $name]} {
+            error "port register $name is no clk sink"
+        }
+    }
+    set before_line [skew_line before $arrivals]
+    set before_ports [port_line before $arrivals]
+    puts $before_line
+    puts $before_ports
+
+    # the window ends at the latest sink at each corner and is 28 ps wide; routing moves whole branches against
+    # each other (the tree stage estimates every clock wire on M5), so a branch whose sinks are all early gets
+    # BUFx2 delay buffers at its input, as many as keep its latest sink inside the window at both corners, and a
+    # branch that has sinks near the window's end is split into its children; a leaf is never split, so no
+    # register gets a stage of its own
+    set width 28
+    set delay_step(slow) 23
+    set delay_step(fast) 13
+    foreach scene {slow fast} {
+        set top($scene) [tcl::mathfunc::max {*}[lmap {name times} $arrivals {dict get $times $scene}]]
+    }
+    puts [format "eco: clk windows, slow %.1f to %.1f ps, fast %.1f to %.1f ps" [expr {$top(slow) - $width}] $top(slow) \
+              [expr {$top(fast) - $width}] $top(fast)]
+
+    proc clock_input {inst} {
+        return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    }
+    proc clock_output {inst} {
+        return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    }
+
+    # sink names below a tree node, and the tree nodes that it drives
+    proc below {inst} {
+        global sink_names
+        set sinks {}
+        set nodes {}
+        set net [[clock_output $inst] getNet]
+        if {$net eq "NULL"} {
+            return [list $sinks $nodes]
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[dict exists $sink_names $iterm]} {
+                lappend sinks [dict get $sink_names $iterm]
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {([string match BUF* $master] || [string match ICG* $master]) && [clock_input $load] eq $iterm} {
+                lappend nodes $load
+                lassign [below $load] more deeper
+                lappend sinks {*}$more
+            }
+        }
+        return [list $sinks $nodes]
+    }
+
+    set delay_buffers 0
+    proc balance {inst} {
+        global arrivals top width delay_step delay_buffers block round
+        lassign [below $inst] sinks nodes
+        if {[llength $sinks] == 0} {
+            return
+        }
+        foreach scene {slow fast} {
+            set times [lmap name $sinks {dict get $arrivals $name $scene}]
+            set earliest($scene) [tcl::mathfunc::min {*}$times]
+            set latest($scene) [tcl::mathfunc::max {*}$times]
+        }
+        if {$earliest(slow) >= $top(slow) - $width && $earliest(fast) >= $top(fast) - $width} {
+            return
+        }
+        set count 0
+        while {$count < 3 && $latest(slow) + ($count + 1) * $delay_step(slow) <= $top(slow)
+               && $latest(fast) + ($count + 1) * $delay_step(fast) <= $top(fast)} {
+            incr count
+        }
+        if {$count > 0} {
+            set pin [clock_input $inst]
+            for {set index 0} {$index < $count} {incr index} {
+                set name eco_clock_delay_${round}_$delay_buffers
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+                set net [odb::dbNet_create $block ${name}_net]
+                $net setSigType CLOCK
+                [$buffer findITerm A] connect [$pin getNet]
+                [$buffer findITerm Y] connect $net
+                $pin disconnect
+                $pin connect $net
+                $buffer setLocation {*}[$inst getLocation]
+                $buffer setPlacementStatus PLACED
+                incr delay_buffers
+            }
+            foreach name $sinks {
+                foreach scene {slow fast} {
+                    dict set arrivals $name $scene [expr {[dict get $arrivals $name $scene] + $count * $delay_step($scene)}]
                 }
             }
-            set load_pins [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+            puts [format "eco: %d delay buffers ahead of %s, %d sinks from slow %.1f to %.1f, fast %.1f to %.1f ps" $count \
+                      [$inst getName] [llength $sinks] $earliest(slow) $latest(slow) $earliest(fast) $latest(fast)]
+            return
         }
-        puts [format "eco: %d port registers on %s at %.1f ps against a mean of %.1f ps, %d delay stages" \
-                  [llength $names] $net $arrival $port_mean $stages]
+        foreach node $nodes {
+            balance $node
+        }
+    }
+    set measured $arrivals
+    foreach iterm [[$block findNet clk] getITerms] {
+        if {[$iterm isInputSignal]} {
+            balance [$iterm getInst]
+        }
+    }
+    puts "eco: $delay_buffers clock delay buffers"
+    puts $before_line
+    puts [skew_line "after, predicted" $arrivals]
+    puts $before_ports
+    puts [port_line "after, predicted" $arrivals]
+    set arrivals $measured
+
+    foreach line $derates {
+        eval $line
     }
 
     if {[sta::worst_slack_scene slow max] < 0} {
@@ -179,8 +329,34 @@ if {$round == 0} {
 # worse and kept 3 buffers, so each endpoint under the floor gets an RVT buffer at its pin instead,
 # where setup leaves room for it
 set hold_buffers 0
+
+# endpoints that the previous round's reports at SS, TT and FF left under their floor, in case this session's two
+# corners see them above it
+set reported {}
+if {$round > 0} {
+    foreach corner {SS TT FF} {
+        set file $report_dir/6_3_eco_[expr {$round - 1}]_${corner}_hold.txt
+        if {![file exists $file]} {
+            error "$file is missing"
+        }
+        foreach line [split [string trim [exec cat $file]] \n] {
+            if {[lsearch -exact $reported [lindex $line 0]] < 0} {
+                lappend reported [lindex $line 0]
+            }
+        }
+    }
+    puts "eco: [llength $reported] endpoints under their floor in the reports of round [expr {$round - 1}]"
+}
+
 for {set pass 0} {$pass < 4} {incr pass} {
     set endpoints [hold_misses]
+    if {$pass == 0} {
+        foreach name $reported {
+            if {[lsearch -exact $endpoints $name] < 0} {
+                lappend endpoints $name
+            }
+        }
+    }
     puts "eco: hold pass $pass, [llength $endpoints] endpoints under their floor"
     if {[llength $endpoints] == 0} {
         break
@@ -254,21 +430,9 @@ puts "eco: $renamed nets renamed"
 write_db $build_dir/6_3_eco_$round.odb
 write_def $build_dir/6_3_eco_$round.def
 
-# routed timing, and the count of endpoints still under their floor, for make to decide on a further round;
-# the hold buffers are placed and routed without their wires' parasitics, and one SRAM address pin fell from
-# above the floor to -8 ps at FF in the first round
+# the routed timing at SS, TT and FF, and the count of endpoints under their floor that decides a further round,
+# come from flow/eco_report.tcl, one corner a session as the sign-off times them
 extract_routed_parasitics $build_dir/6_3_eco_$round.spef
-report_stage 6_3_eco_$round
-set channel [open $build_dir/6_3_eco_$round.misses w]
-puts $channel [llength [hold_misses]]
-close $channel
-report_clock_skew -setup -scenes slow > $report_dir/6_3_eco_${round}_clocks.txt
-report_clock_skew -hold -scenes fast >> $report_dir/6_3_eco_${round}_clocks.txt
-report_clock_latency -scenes slow >> $report_dir/6_3_eco_${round}_clocks.txt
-report_clock_latency -scenes fast >> $report_dir/6_3_eco_${round}_clocks.txt
-report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/6_3_eco_${round}_paths.txt
-report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/6_3_eco_${round}_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/6_3_eco_${round}_paths.txt
 
 # layout picture without the supply grid, which would hide the cells; the database is already saved
 set die [$block getDieArea]
