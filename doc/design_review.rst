@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before any RTL was written,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. A second review of the plan added rows
-S1 to S3. Each row is a fault that was shown with a failing case, the fix
+S1 to S3. The clock structure that followed release 1.0 (a trunk with a tap
+in every logic channel and the clock gates at the taps) was reviewed the same
+way against the requirements, the plan and release 1.0's records, and added
+rows C1 to C6. Each row is a fault that was shown with a failing case, the fix
 that the specification now carries, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs, and every one named here
 passes (runs/ gives the run).
@@ -72,7 +75,7 @@ passes (runs/ gives the run).
    * - R11
      - The zones added to 300 um of a 341 um core, and the clock pin could fall under a rule macro.
      - minor
-     - Zones re-budgeted to the core (338.6 um since outline_01), with the clock pin in the gap west of the rules.
+     - Zones re-budgeted to the core (338.6 um since outline_01), with the clock pin in the gap west of the rules, and under the rule B channel since C6.
      - the floorplan check in CI and the committed placement picture
    * - S1
      - After a core reset, software was told to rewrite only what it sent after the reset began, so a node lost with its token stayed unwritten while its parent pointed at it.
@@ -89,3 +92,33 @@ passes (runs/ gives the run).
      - serious
      - A cut of width w takes the nibble's w most significant bits and cut 0 is the upper part of the offset, with a worked example in the specification.
      - ``test=directed`` (the worked example and cut widths 0 to 7)
+   * - C1
+     - A tree balanced to 30 ps at the tree stage lost it after routing, since the tree stage estimates every clock wire on M5, and the ECO stage gave a leaf of port registers a few ps early a whole delay stage, which made it late; skew went from 56 ps (route_04) to 83 ps (signoff_03).
+     - serious
+     - The ECO stage balances on the routed extraction at SS and FF. A branch whose sinks are all early gets delay at its input only while its latest sink stays inside a 28 ps window at both corners, and no register gets a stage of its own. The port-register delay chains are gone.
+     - skew at SS, TT and FF on the routed extraction before and after the ECO stage (route_06), and over every sink in the sign-off run's layout (signoff_05)
+   * - C2
+     - An H-tree of eight square regions put its centre, a branch point and two taps on macros, where no buffer can stand, and its region lines cut the rule channels, so registers a few um apart shared only the trunk.
+     - serious
+     - Taps in the logic channels, one per channel with a sink and at half height, found by query. Sinks belong to their own channel's tap, and the arms run along the middle of the core over the macros.
+     - ``scripts/check_clock_taps.tcl`` after the tree stage and in ``make signoff``, which fails on a trunk buffer, tap or gate on a macro and on a sink hung across a macro (cts_05)
+   * - C3
+     - Input ports get no common-path credit, since their budgets refer to a register's arrival, so the hold buffers on ``key_data``, ``ring_in_data`` and ``scan_in`` do not fall with shared taps.
+     - serious
+     - Goals by class: at most half of the register-launched hold buffers, and no more on port paths than release 1.0. Port hold falls only with a lower insertion to the port registers.
+     - hold buffers by endpoint class for release 1.0 (clock_01) and the new layout (signoff_05)
+   * - C4
+     - A tree balanced at SS drifts at FF. SRAM clock pins at the end of long wires arrived 15 ps after the registers at FF, and every gated branch passed the wrapper's RVT gate while the buffers were LVT.
+     - serious
+     - Balance at SS and FF together, with a stronger driver for a branch late at FF; each SRAM's leaf buffer in the channel at its pin; the gates in LVT with a drive that follows their load.
+     - insertion at SS and FF by sink class (cts_05, signoff_05)
+   * - C5
+     - With the gates at their registers, the trunk above them would switch every cycle where release 1.0's gates stopped whole subtrees, so clock power could rise unmeasured.
+     - serious
+     - Each gate stands beside its channel's tap, cloned per channel, so its subtree still stops when it is closed. Clock power is measured under the workload's activity before and after.
+     - clock network power at TT under the workload's activity (clock_01, signoff_05)
+   * - C6
+     - An insertion goal of 300 ps at SS lay below what the path length allows, since every sink was 375 to 420 um of clock path from the pin in the gap.
+     - goal
+     - Insertion lower than release 1.0's, with a floor derived from the pin's distance to the farthest sink. The pin moved to the middle rule channel, 355 um from the farthest sink, and the floor is about 225 ps at SS.
+     - the derivation in the specification's clocking section, the insertion per corner (signoff_05)

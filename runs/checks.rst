@@ -156,3 +156,36 @@ The check was shown to fail on the placed database, which has no tree:
    CLOCK TREE FAIL: clk has no tree, 1259 sinks hang on the port's net
    CLOCK TREE FAIL: ring_clk has no tree, 75 sinks hang on the port's net
    CLOCK TREE FAIL: 2 faults
+
+Clock taps
+----------
+
+``scripts/check_clock_taps.tcl`` runs after the tree stage and in ``make
+signoff``. It lists the taps (``clock_tap_*``) with their positions, and
+fails where the root, an arm driver, a tap, a channel's buffer or a clock
+gate overlaps a macro, where a ``clk`` sink's first tap above it stands
+across a macro from the sink, or where a sink hangs on no tap and not on
+``ring_clk``. On cts_05's tree stage database it printed:
+
+.. code-block:: text
+
+   tap clock_tap_0 at (9.13, 85.32) um
+   tap clock_tap_1 at (53.57, 85.32) um
+   ...
+   tap clock_tap_9 at (329.24, 85.32) um
+   6494 clk sinks under 8 taps, 75 ring_clk sinks
+   CLOCK TAPS PASS
+
+It was shown to fail on a scratch copy of that database with the A
+channel's tap moved onto a rule B macro:
+
+.. code-block:: text
+
+   CLOCK TAPS FAIL: clock_tap_3 (BUFx12f_ASAP7_75t_L) at (163.62, 41.10) um lies on u_scanner.g_lane\[0\].u_rule_b.u_macro
+   CLOCK TAPS FAIL: policy_hold\[10\]_reg at x 124.29 um hangs on clock_tap_3 at x 163.62 um, across a macro
+
+and on release 1.0's routed database, which has no tap:
+
+.. code-block:: text
+
+   CLOCK TAPS FAIL: no clock_tap_* buffer in the database
