@@ -410,7 +410,28 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion_$round.rpt
-detailed_route -output_drc $report_dir/6_3_eco_drc_$round.rpt -droute_end_iter 10 -verbose 1
+
+# the router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch, beside a
+# new cell; that net loses its wires too and the route runs again
+for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_drc_$round.rpt -droute_end_iter 10 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+        error $message
+    }
+    set pin [get_pins [string map {\\ {}} $pin_name]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    puts "eco: DRT-1231 at $pin_name, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -start_incremental
+    global_route -end_incremental
+}
 filler_placement $fillers
 global_connect
 check_placement -verbose

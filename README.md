@@ -64,6 +64,28 @@ The picture above is the routed layout of `signoff_04`, drawn by
 | west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained and met; least slack setup +123 ps at SS (`key_valid`), hold +10.8 ps at FF (`key_data`) | signoff_04 | met (estimate) |
 | power | workload at 1 GHz | 110.3 mW, of which about 92 mW in the SRAMs | signoff_04 | estimate |
 
+## Clock tree of the next release
+
+Release 1.0's `clk` tree hung the clock gates on a tree of their own and
+cost 5,608 hold buffers and 83 ps of skew (`runs/clock_01_baseline.rst`).
+The flow now builds a trunk from the clock pin, moved under the rule B
+channel, to a tap in every logic channel, with the clock gates cloned
+beside their taps (`runs/cts_05_channel_trunk.rst`), and the ECO stage
+balances whole branches on the routed extraction in place of the
+port-register delay chains (`runs/route_06_channel_trunk.rst`). That
+layout has been routed and taken through the ECO stage in the working
+build, but has had no sign-off run yet, so it is not a release. Release
+1.0 stays the release until a clean-checkout `make signoff` of the new tree
+beats it.
+
+| figure | release 1.0 (signoff_04, clock_01) | next release, working build (route_06) |
+|---|---|---|
+| `clk` skew at SS, TT, FF | 83.3, 66.2, 59.4 ps | 39.4, 31.1, 30.5 ps after the first ECO round |
+| `clk` insertion at SS | 349 to 433 ps | 305 to 345 ps |
+| hold buffers | 5,608 | 3,547 after the first ECO round |
+| setup at SS, hold at FF (ECO reports, one corner a session) | +2.82 ps, +5.02 ps | +5.88 ps, -0.52 ps after the first ECO round, which the second round mends |
+| port registers from their mean at SS | within the sign-off's 50 ps, after the delay chains | 15.6 ps after the first ECO round |
+
 ## Memory map
 
 The withdrawn 256x256 shape is referenced nowhere. The rule memory was
