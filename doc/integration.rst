@@ -85,6 +85,10 @@ edge, from the south-west corner.
                                                                                           channel
    ======  =================================================  =====  ===================  ==============================
 
+Release 1.0 (commit d55949d) has ``clk`` in the gap at x = 97.21 um and
+``rst_n`` at x = 93.13 um. The clock pin moved under the rule B channel
+after it, where the clock trunk rises, and ``rst_n`` stayed in the gap.
+
 The west pins are about 0.52 um apart, so the parser's key pins must meet
 them one for one at the abutting edge. ``ring_node_id`` is a strap that
 gives each slice its own ring address. It must be stable before
@@ -159,9 +163,13 @@ corner to within 0.01 ps.
 Clocks and resets
 -----------------
 
-``clk`` enters at the south edge in the gap west of the rule columns and
-drives one balanced tree over the registers, the clock gates and the 19
-macro clock pins. ``ring_clk`` enters at the north edge over the tree zone
+``clk`` enters at the south edge under the rule B channel and drives a
+buffered trunk along the middle of the core to a tap in every logic
+channel, with the registers, clock gates and SRAM clock pins of each
+channel below its tap (the specification's clocking section). Release 1.0
+(commit d55949d) drove one balanced tree from the gap instead, and the
+insertion delays below are release 1.0's; the new tree's figures come
+with its release. ``ring_clk`` enters at the north edge over the tree zone
 and has its own small tree. The two clocks are asynchronous, and every
 crossing inside the block goes through a synchroniser or is qualified by
 one.

@@ -83,7 +83,7 @@ beats it.
 | `clk` skew at SS, TT, FF | 83.3, 66.2, 59.4 ps | 39.4, 31.1, 30.5 ps after the first ECO round |
 | `clk` insertion at SS | 349 to 433 ps | 305 to 345 ps |
 | hold buffers | 5,608 | 3,547 after the first ECO round |
-| setup at SS, hold at FF (ECO reports, one corner a session) | +2.82 ps, +5.02 ps | +5.88 ps, -0.52 ps after the first ECO round, which the second round mends |
+| setup at SS, hold at FF (ECO reports, one corner a session) | +2.82 ps, +5.02 ps | +5.88 ps, -0.52 ps after the first ECO round, before the second |
 | port registers from their mean at SS | within the sign-off's 50 ps, after the delay chains | 15.6 ps after the first ECO round |
 
 ## Memory map
