@@ -62,7 +62,9 @@ from 285.8 to 320.2 ps above, can't be lifted whole, and the step never
 splits a leaf, so no register gets a stage of its own. Those sinks set the
 skew that remains.
 
-Round 0 added 178 hold buffers and rerouted 218 nets. Its reports, one
+Round 0 added 178 hold buffers and rerouted 218 nets, which left 29,670
+cells of 4,581.0 um2 (release 1.0's final layout: 31,662 cells, 4,731.9
+um2). Its reports, one
 corner a session as the sign-off reads them, gave:
 
 .. code-block:: text
@@ -77,4 +79,31 @@ corner a session as the sign-off reads them, gave:
    SS port registers 376, mean 332.4 ps, farthest 15.6 ps off (slot[149]_reg/CLK at 316.8 ps)
 
 Round 1 took the 92 endpoints that any of the three reports left under the
-5 ps floor and added 102 hold buffers.
+5 ps floor and added 102 hold buffers. Its detailed route stopped in its
+third pass on a net that the round had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_scanner.destination_count\[27\]_reg/SE does not have access point
+   Error: eco.tcl, 413 DRT-1231
+
+The sign-off command's notes on closing describe the same stop after an
+ECO and its cure, to route that net again. The stage now catches the
+error, takes the net's wires off and routes again, at most three times.
+Round 1 was then run again by hand on round 0's database, since a new
+``make`` of the stage would have repeated round 0 (about 35 minutes) for a
+change that only touches the router's failure. It stopped at the same pin
+in the same pass, and the stage routed the scan enable net that feeds it
+(``net7284``) again.
+
+Not run
+-------
+
+The second run of round 1 had not ended when the session's time ran out,
+so there is no final ECO database, no GDS, no hand-off views and no sign-off
+run of this layout. Its hold buffers were counted by name only (3,369 from
+the tree stage and global route, 178 from ECO round 0, 102 from round 1,
+against release 1.0's 5,608), not by endpoint class, and its clock power
+was not measured, since both need the sign-off run's parasitics and
+activity. The next step is the ECO stage's second round to its end, then one
+``make signoff`` of the whole flow from a clean checkout.

@@ -16,3 +16,4 @@ signoff_03,GDS and whole sign-off (working build); SIGNOFF OPEN with drc (tool r
 handoff_02,hand-off views counted from the pins on the layout of signoff_03 (views and port comparison only),,,,,,,,handoff_02_pin_views.rst
 signoff_04,release 1.0 (commit d55949d): make signoff from a clean checkout with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal,2.82,0.00,4.60,0,736,4731.9,51.8,signoff_04_release_1_0.rst
 cts_05,tree stage and global route of the channel trunk (working build),-13.78,-159.75,3.22,0,,4564.0,,cts_05_channel_trunk.rst
+route_06,detailed route (0 markers) and ECO round 0 of the channel trunk (working build); round 1 stopped at DRT-1231 and is not finished,5.88,0.00,-0.52,0,0,4581.0,,route_06_channel_trunk.rst
