@@ -78,6 +78,9 @@ corner a session as the sign-off reads them, gave:
    FF clk      sinks  6494  min  183.7  median  200.5  max  214.2 ps  skew  30.5 ps
    SS port registers 376, mean 332.4 ps, farthest 15.6 ps off (slot[149]_reg/CLK at 316.8 ps)
 
+``runs/route_06_layout.png`` is round 0's routed database, drawn by
+``scripts/layout_picture.tcl`` at 800 pixels without the supply grid.
+
 Round 1 took the 92 endpoints that any of the three reports left under the
 5 ps floor and added 102 hold buffers. Its detailed route stopped in its
 third pass on a net that the round had not touched:
