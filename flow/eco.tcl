@@ -206,12 +206,13 @@ if {$round == 0} {
     puts $before_line
     puts $before_ports
 
-    # the window ends at the latest sink at each corner and is 28 ps wide; routing moves whole branches against
-    # each other (the tree stage estimates every clock wire on M5), so a branch whose sinks are all early gets
-    # BUFx2 delay buffers at its input, as many as keep its latest sink inside the window at both corners, and a
-    # branch that has sinks near the window's end is split into its children; a leaf is never split, so no
-    # register gets a stage of its own
+    # Routing moves whole branches against each other, since the tree stage estimates every clock wire on M5.
+    # A branch whose sinks are all early gets BUFx2 delay buffers at its input, as many as keep its latest sink
+    # inside a 28 ps window that ends at the latest sink, at both corners. Any other branch is split into its
+    # children, but a leaf never is, so no register gets a stage of its own.
     set width 28
+
+    # a BUFx2's delay into a light load is 19 ps at SS and 11 ps at FF; the steps allow for heavier loads
     set delay_step(slow) 23
     set delay_step(fast) 13
     foreach scene {slow fast} {
