@@ -96,15 +96,20 @@ error, takes the net's wires off and routes again, at most three times.
 Round 1 was then run again by hand on round 0's database, since a new
 ``make`` of the stage would have repeated round 0 (about 35 minutes) for a
 change that only touches the router's failure. It stopped at the same pin
-in the same pass, and the stage routed the scan enable net that feeds it
-(``net7284``) again.
+in the same pass, and the stage took the wires off the scan enable net that
+feeds it (``net7284``) and routed again. That second route started over
+from the whole layout (12,306 markers after its first pass, as many as the
+first detailed route), so the retry costs a full detailed route, about an
+hour, and it was stopped in its second pass. Routing a scan enable net
+again does not give the flop's pin an access point, so the retry as written
+is not expected to cure this stop; moving the round's new cell away from
+that pin is the next thing to try.
 
 Not run
 -------
 
-The second run of round 1 had not ended when the session's time ran out,
-so there is no final ECO database, no GDS, no hand-off views and no sign-off
-run of this layout. Its hold buffers were counted by name only (3,369 from
+Round 1 did not end, so there is no final ECO database, no GDS, no
+hand-off views and no sign-off run of this layout. Its hold buffers were counted by name only (3,369 from
 the tree stage and global route, 178 from ECO round 0, 102 from round 1,
 against release 1.0's 5,608), not by endpoint class, and its clock power
 was not measured, since both need the sign-off run's parasitics and
