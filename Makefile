@@ -138,9 +138,15 @@ $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
 # session as the sign-off times them, until no endpoint is under its hold floor at any corner
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)
+	@rm -f $(BUILD_DIR)/6_3_eco_*.reroute
 	@for round in 0 1 2; do \
 		echo "ECO round $$round"; \
-		ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_3_eco_$$round.log 2>&1 || { tail -30 $(LOG_DIR)/6_3_eco_$$round.log; exit 1; }; \
+		for attempt in 1 2 3; do \
+			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_3_eco_$$round.log 2>&1 && break; \
+			cp $(LOG_DIR)/6_3_eco_$$round.log $(LOG_DIR)/6_3_eco_$${round}_attempt_$$attempt.log; \
+			if [ $$attempt -eq 3 ] || ! grep -q "DRT-1231" $(LOG_DIR)/6_3_eco_$$round.log; then tail -30 $(LOG_DIR)/6_3_eco_$$round.log; exit 1; fi; \
+			grep "^eco: DRT-1231" $(LOG_DIR)/6_3_eco_$$round.log; \
+		done; \
 		stage=6_3_eco_$$round; \
 		for corner in SS TT FF; do \
 			ECO_STAGE=$$stage ECO_CORNER=$$corner $(OPENROAD) flow/eco_report.tcl > $(LOG_DIR)/$${stage}_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/$${stage}_$$corner.log; exit 1; }; \

@@ -35,9 +35,10 @@ sta::set_gated_clk_checks_enabled 1
 read_routed_parasitics $build_dir/$input.spef
 report_stage 6_3_eco_${round}_before
 
-# hold under 5 ps at any corner is mended; the reports at SS, TT and FF read one corner a session, as the
-# sign-off does, so paths from input ports need no floor of their own
-set hold_floor 5
+# hold under 5.5 ps at any corner is mended, half a picosecond above release 1.0's sign-off margin of 5.02 ps,
+# which no later layout may fall below; the reports at SS, TT and FF read one corner a session, as the sign-off
+# does, so paths from input ports need no floor of their own
+set hold_floor 5.5
 
 # hold endpoints under their floor at either corner
 proc hold_misses {} {
@@ -393,10 +394,21 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
+# nets written down by an earlier attempt of this round that stopped at DRT-1231
+set reroute_file $build_dir/6_3_eco_$round.reroute
+set reroute_nets {}
+if {[file exists $reroute_file]} {
+    set channel [open $reroute_file]
+    set reroute_nets [split [string trim [read $channel]] "\n"]
+    close $channel
+    puts "eco: routed again after DRT-1231: $reroute_nets"
+}
+
 set rerouted 0
 foreach net [$block getNets] {
     set name [$net getName]
-    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]}]
+    set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]
+                       || $name in $reroute_nets}]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set key [$inst getName]
@@ -412,26 +424,22 @@ foreach net [$block getNets] {
 puts "eco: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/6_3_eco_congestion_$round.rpt
 
-# the router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not touch, beside a
-# new cell; that net loses its wires too and the route runs again
-for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_drc_$round.rpt -droute_end_iter 10 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
+# The router stops with DRT-1231 when it rips up a routed net whose pin has every access point outside the
+# router's tile, even on a net that the ECO did not touch. A second route in the same session found thousands of
+# violations in its first pass, so the pin's net is written down and the round runs again in a new session, in
+# which that net loses its wires and is routed from the start.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $report_dir/6_3_eco_drc_$round.rpt -droute_end_iter 10 -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    if {[regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+        set net [[sta::sta_to_db_pin [get_pins [string map {\\ {}} $pin_name]]] getNet]
+        set channel [open $reroute_file a]
+        puts $channel [$net getName]
+        close $channel
+        puts "eco: DRT-1231 at $pin_name, net [$net getName] is routed again in the next attempt"
     }
-    if {$attempt >= 3 || ![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
-        error $message
-    }
-    set pin [get_pins [string map {\\ {}} $pin_name]]
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    puts "eco: DRT-1231 at $pin_name, net [$net getName] routed again"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -start_incremental
-    global_route -end_incremental
+    error $message
 }
 filler_placement $fillers
 global_connect

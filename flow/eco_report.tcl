@@ -70,7 +70,7 @@ close $channel
 puts [exec cat $report_dir/${stage}_${corner}_timing.txt]
 
 # hold endpoints under the ECO stage's floor
-set hold_floor 5
+set hold_floor 5.5
 set channel [open $report_dir/${stage}_${corner}_hold.txt w]
 foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                       -slack_max $hold_floor -sort_by_slack] {
