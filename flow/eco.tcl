@@ -208,9 +208,11 @@ if {$round == 0} {
     puts $before_ports
 
     # Routing moves whole branches against each other, since the tree stage estimates every clock wire on M5.
-    # A branch whose sinks are all early gets BUFx2 delay buffers at its input, as many as keep its latest sink
-    # inside a 28 ps window that ends at the latest sink, at both corners. Any other branch is split into its
-    # children, but a leaf never is, so no register gets a stage of its own.
+    # A branch with a sink before the 28 ps window that ends at the latest sink gets BUFx2 delay buffers at its
+    # input, as many as keep its own latest sink inside that window at both corners. Its children are then
+    # judged with that delay added, since a branch whose sinks spread wider than one step (a macro feed with
+    # its SRAM leaves and deeper banks) keeps early children after it. A branch that takes no delay is split
+    # into its children the same way. A leaf is never split, so no register gets a stage of its own.
     set width 28
 
     # a BUFx2's delay into a light load is 19 ps at SS and 11 ps at FF; the steps allow for heavier loads
@@ -299,7 +301,6 @@ if {$round == 0} {
             }
             puts [format "eco: %d delay buffers ahead of %s, %d sinks from slow %.1f to %.1f, fast %.1f to %.1f ps" $count \
                       [$inst getName] [llength $sinks] $earliest(slow) $latest(slow) $earliest(fast) $latest(fast)]
-            return
         }
         foreach node $nodes {
             balance $node
