@@ -59,8 +59,11 @@ corners, for example:
 
 A branch whose own sinks spread over more than 28 ps, such as the 41 sinks
 from 285.8 to 320.2 ps above, can't be lifted whole, and the step never
-splits a leaf, so no register gets a stage of its own. Those sinks set the
-skew that remains.
+splits a leaf, so no register gets a stage of its own. The balance also
+returns once a branch has taken delay and does not look at its children, so
+such a branch keeps its early sinks. route_07 reads the routed sinks one by
+one: the skew that remains is set by SRAM clock pins below two such
+branches, not by registers.
 
 Round 0 added 178 hold buffers and rerouted 218 nets, which left 29,670
 cells of 4,581.0 um2 (release 1.0's final layout: 31,662 cells, 4,731.9
@@ -100,10 +103,26 @@ in the same pass, and the stage took the wires off the scan enable net that
 feeds it (``net7284``) and routed again. That second route started over
 from the whole layout (12,306 markers after its first pass, as many as the
 first detailed route), so the retry costs a full detailed route, about an
-hour, and it was stopped in its second pass. Routing a scan enable net
-again does not give the flop's pin an access point, so the retry as written
-is not expected to cure this stop; moving the round's new cell away from
-that pin is the next thing to try.
+hour, and it was stopped in its second pass.
+
+A second look found no new cell near that pin. Round 1's placement, written
+out before its detailed route by a copy of the stage, puts none of its 102
+hold buffers within 3 um of the flop, in its own row or the two rows on
+either side. In the router's source, this error is raised when none of a
+pin's access points lies inside the routing tile that has ripped up the
+pin's net, and the tiles shift between passes, so it depends on where
+violations are left after a pass, not on the cells beside the pin. The
+second route in the same session starting from thousands of markers points
+to the router's copy of the design surviving the failed call.
+
+The stage now runs a round that stops at DRT-1231 again in a new session, up
+to three times. The failed session writes the pin's net to
+``6_3_eco_<round>.reroute``, and the next one takes that net's wires off
+with the round's own nets, so it is routed from the start. The hold floor
+also moved from 5 ps to 5.5 ps: round 0's FF report (above) left one
+endpoint at 5.00 to 5.02 ps, under release 1.0's 5.02 ps, which the next
+release must not fall below. Both changes reach round 0, so the working
+build ran the ECO stage again from the routed database (route_07).
 
 Not run
 -------

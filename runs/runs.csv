@@ -17,3 +17,4 @@ handoff_02,hand-off views counted from the pins on the layout of signoff_03 (vie
 signoff_04,release 1.0 (commit d55949d): make signoff from a clean checkout with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal,2.82,0.00,4.60,0,736,4731.9,51.8,signoff_04_release_1_0.rst
 cts_05,tree stage and global route of the channel trunk (working build),-13.78,-159.75,3.22,0,,4564.0,,cts_05_channel_trunk.rst
 route_06,detailed route (0 markers) and ECO round 0 of the channel trunk (working build); round 1 stopped at DRT-1231 and is not finished,5.88,0.00,-0.52,0,0,4581.0,,route_06_channel_trunk.rst
+route_07,ECO rounds 0 to 2 on route_06's routed database (working build; round 1 ran a second session after DRT-1231),5.87,0.00,5.51,0,0,,,route_07_eco_rounds.rst
