@@ -135,11 +135,13 @@ $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
 	@flow/stamp.sh $@ flow/eco.tcl flow/eco_report.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
 
 # ECO rounds on the routed database, each a session of its own and then timed at SS, TT and FF, one corner a
-# session as the sign-off times them, until no endpoint is under its hold floor at any corner
+# session as the sign-off times them, until no endpoint is under its hold floor at any corner; a round's own
+# routing can leave a new endpoint under the floor beside the pins it buffered (4.59 ps at an SRAM's write data
+# after round 2 of the balanced tree), so a fourth round is allowed
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(BUILD_DIR)/6_3_eco_*.reroute
-	@for round in 0 1 2; do \
+	@for round in 0 1 2 3; do \
 		echo "ECO round $$round"; \
 		for attempt in 1 2 3; do \
 			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_3_eco_$$round.log 2>&1 && break; \
