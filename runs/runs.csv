@@ -20,3 +20,4 @@ route_06,detailed route (0 markers) and ECO round 0 of the channel trunk (workin
 route_07,ECO rounds 0 to 2 on route_06's routed database (working build; round 1 ran a second session after DRT-1231),5.87,0.00,5.51,0,0,,,route_07_eco_rounds.rst
 signoff_05,make signoff from a clean checkout of commit f3e4c8b with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal; clk skew 39.4 ps at SS,5.87,0.00,5.51,0,770,4591.9,51.5,signoff_05_06_trunk_candidates.rst
 signoff_06,make signoff from a clean checkout of commit 6e31c71 with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal; clk skew 29.5 ps at SS and hold 4.59 ps at FF,6.90,0.00,4.59,0,756,4597.7,51.5,signoff_05_06_trunk_candidates.rst
+signoff_07,release 1.1 (commit 66fe5da): make signoff from a clean checkout with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal; clk skew 29.5 ps at SS and 28.5 ps at FF,6.90,0.00,5.51,0,756,4597.7,51.5,signoff_07_release_1_1.rst
