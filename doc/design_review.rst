@@ -95,8 +95,8 @@ passes (runs/ gives the run).
    * - C1
      - A tree balanced to 30 ps at the tree stage lost it after routing, since the tree stage estimates every clock wire on M5, and the ECO stage gave a leaf of port registers a few ps early a whole delay stage, which made it late; skew went from 56 ps (route_04) to 83 ps (signoff_03).
      - serious
-     - The ECO stage balances on the routed extraction at SS and FF. A branch whose sinks are all early gets delay at its input only while its latest sink stays inside a 28 ps window at both corners, and no register gets a stage of its own. The port-register delay chains are gone.
-     - skew at SS, TT and FF on the routed extraction before and after the ECO stage (route_06), and over every sink in the sign-off run's layout (signoff_05)
+     - The ECO stage balances on the routed extraction at SS and FF. A branch with a sink before a 28 ps window that ends at the latest sink gets delay at its input only while its own latest sink stays inside the window at both corners, its children are then judged with that delay, and no register gets a stage of its own. The port-register delay chains are gone.
+     - skew at SS, TT and FF on the routed extraction before and after the ECO stage (route_06), after the ECO stage's rounds (route_07), and over every sink in the release run's layout (signoff_07, and signoff_05 before the children were balanced)
    * - C2
      - An H-tree of eight square regions put its centre, a branch point and two taps on macros, where no buffer can stand, and its region lines cut the rule channels, so registers a few um apart shared only the trunk.
      - serious
@@ -106,19 +106,19 @@ passes (runs/ gives the run).
      - Input ports get no common-path credit, since their budgets refer to a register's arrival, so the hold buffers on ``key_data``, ``ring_in_data`` and ``scan_in`` do not fall with shared taps.
      - serious
      - Goals by class: at most half of the register-launched hold buffers, and no more on port paths than release 1.0. Port hold falls only with a lower insertion to the port registers.
-     - hold buffers by endpoint class for release 1.0 (clock_01) and the new layout (signoff_05)
+     - hold buffers by endpoint class for release 1.0 (clock_01) and release 1.1 (signoff_07)
    * - C4
      - A tree balanced at SS drifts at FF. SRAM clock pins at the end of long wires arrived 15 ps after the registers at FF, and every gated branch passed the wrapper's RVT gate while the buffers were LVT.
      - serious
      - Balance at SS and FF together, with a stronger driver for a branch late at FF; each SRAM's leaf buffer in the channel at its pin; the gates in LVT with a drive that follows their load.
-     - insertion at SS and FF by sink class (cts_05, signoff_05)
+     - insertion at SS and FF by sink class (cts_05, signoff_07)
    * - C5
      - With the gates at their registers, the trunk above them would switch every cycle where release 1.0's gates stopped whole subtrees, so clock power could rise unmeasured.
      - serious
      - Each gate stands beside its channel's tap, cloned per channel, so its subtree still stops when it is closed. Clock power is measured under the workload's activity before and after.
-     - clock network power at TT under the workload's activity (clock_01, signoff_05)
+     - clock network power at TT under the workload's activity (clock_01, signoff_07)
    * - C6
      - An insertion goal of 300 ps at SS lay below what the path length allows, since every sink was 375 to 420 um of clock path from the pin in the gap.
      - goal
      - Insertion lower than release 1.0's, with a floor derived from the pin's distance to the farthest sink. The pin moved to the middle rule channel, 355 um from the farthest sink, and the floor is about 225 ps at SS.
-     - the derivation in the specification's clocking section, the insertion per corner (signoff_05)
+     - the derivation in the specification's clocking section, the insertion per corner (signoff_07)

@@ -9,13 +9,15 @@ through its north edge from one slice to the next. Clock, reset and scan
 enter at the south edge. The function and the ports are specified in
 "Lairg-SPD specification" and "Lairg-SPD interface".
 
-This note describes release 1.0, commit d55949d. Every figure below names
-the run that made it. signoff_04 is the release run: one ``make signoff``
+This note describes release 1.1, commit 66fe5da. Every figure below names
+the run that made it. signoff_07 is the release run: one ``make signoff``
 of that commit from a clean checkout with an empty ``build/``, which built
-the layout, the hand-off views and every check. handoff_02 is the trial of
-the views counted from the pins on the same layout, and handoff_01 the
-first trial of the views, on the earlier layout of signoff_02. The block is
-not signed off: signoff_04 ends SIGNOFF OPEN, and the items still open are
+the layout, the hand-off views and every check. Release 1.1 changes the
+``clk`` tree and moves the clock pin; the function, the ports other than
+the clock pin's position, the port budgets and the views' form are those of
+release 1.0 (commit d55949d, signoff_04). handoff_02 is the trial of the
+views counted from the pins, on release 1.0's layout. The block is not
+signed off: signoff_07 ends SIGNOFF OPEN, and the items still open are
 listed at the end. Every timing, power and drop figure rests on the kit's
 SRAM models, which have a typical view only and are read at every corner
 with a 10 % derate, so these figures are estimates.
@@ -85,9 +87,9 @@ edge, from the south-west corner.
                                                                                           channel
    ======  =================================================  =====  ===================  ==============================
 
-Release 1.0 (commit d55949d) has ``clk`` in the gap at x = 97.21 um and
-``rst_n`` at x = 93.13 um. The clock pin moved under the rule B channel
-after it, where the clock trunk rises, and ``rst_n`` stayed in the gap.
+Release 1.0 (commit d55949d) had ``clk`` in the gap at x = 97.21 um.
+Release 1.1 moved it under the rule B channel, where the clock trunk rises,
+and ``rst_n`` stayed in the gap at x = 93.13 um.
 
 The west pins are about 0.52 um apart, so the parser's key pins must meet
 them one for one at the abutting edge. ``ring_node_id`` is a strap that
@@ -104,32 +106,32 @@ output with 2 fF, except ``result_*`` with 8 fF and ``ring_out_*`` with
 4 fF. The slack is what the block leaves inside the budget, the worst over
 every path of the port group. Setup binds at SS and hold at FF, which are
 the worst of the three corners for every group. The figures come from the
-hand-off stage of signoff_04, which timed the final layout flat with the
+hand-off stage of signoff_07, which timed the final layout flat with the
 same extraction as the sign-off and the committed functional SDC, stand-in
 drivers included (``build/lairg_spd/reports/port_slack_<corner>.txt``).
 
-.. table:: Port budgets and slack (signoff_04, estimates)
+.. table:: Port budgets and slack (signoff_07, estimates)
 
    ===============================  ====================  =============  ==============
    ports                            budget outside        setup at SS    hold at FF
    ===============================  ====================  =============  ==============
-   ``key_data``                     400 ps input          309.4 ps       10.8 ps
-   ``key_valid``                    400 ps input          123.1 ps       17.0 ps
-   ``key_ready``                    450 ps output         314.9 ps       89.7 ps
-   ``result_data``                  520 ps output         218.7 ps       47.4 ps
-   ``result_valid``                 520 ps output         248.9 ps       78.4 ps
-   ``ring_in_data``                 4.5 ns input          5051.4 ps      11.9 ps
-   ``ring_in_valid``                4.5 ns input          5029.8 ps      18.1 ps
-   ``ring_in_sop``                  4.5 ns input          5031.8 ps      18.7 ps
-   ``ring_node_id``                 4.5 ns input          4641.6 ps      41.4 ps
-   ``ring_out_data``                4.5 ns output         4934.1 ps      66.2 ps
-   ``ring_out_sop``                 4.5 ns output         5010.1 ps      66.0 ps
-   ``ring_out_valid``               4.5 ns output         5036.3 ps      59.5 ps
-   ``scan_in``, functional mode     0.5 ns input          151.0 ps       13.0 ps
-   ``scan_out``, functional mode    0.5 ns output         101.4 ps       72.9 ps
-   ``rst_n``                        1 ns to the first     446.2 ps
+   ``key_data``                     400 ps input          307.2 ps       6.5 ps
+   ``key_valid``                    400 ps input          90.2 ps        16.3 ps
+   ``key_ready``                    450 ps output         314.4 ps       87.8 ps
+   ``result_data``                  520 ps output         223.1 ps       49.3 ps
+   ``result_valid``                 520 ps output         243.8 ps       78.2 ps
+   ``ring_in_data``                 4.5 ns input          5073.2 ps      6.0 ps
+   ``ring_in_valid``                4.5 ns input          5024.1 ps      21.5 ps
+   ``ring_in_sop``                  4.5 ns input          5027.0 ps      22.0 ps
+   ``ring_node_id``                 4.5 ns input          4570.9 ps      41.5 ps
+   ``ring_out_data``                4.5 ns output         4952.4 ps      62.2 ps
+   ``ring_out_sop``                 4.5 ns output         5011.2 ps      65.6 ps
+   ``ring_out_valid``               4.5 ns output         5059.4 ps      50.1 ps
+   ``scan_in``, functional mode     0.5 ns input          189.2 ps       7.6 ps
+   ``scan_out``, functional mode    0.5 ns output         115.7 ps       79.3 ps
+   ``rst_n``                        1 ns to the first     516.4 ps
                                     synchroniser stage
-   ``ring_rst_n``                   1 ns to the first     834.5 ps
+   ``ring_rst_n``                   1 ns to the first     825.6 ps
                                     synchroniser stage
    ===============================  ====================  =============  ==============
 
@@ -155,8 +157,10 @@ gives the latest arrival only, so a hold check at the receiver must rest on
 the hold slack above rather than on the view. The stand-in driver's delay
 at the clock port, which the views leave out, is 6.7 ps at ``clk`` and
 18.3 ps at ``ring_clk`` at SS, 4.5 and 10.9 ps at TT, and 3.3 and 7.1 ps at
-FF (handoff_02, the clock-to-output shift).
-In signoff_04 every one of the 1,720 arcs of each view matched the flat
+FF (handoff_02, the clock-to-output shift, measured on release 1.0's
+layout and not measured again on release 1.1's, whose clock pin drives the
+trunk's first buffer).
+In signoff_07 every one of the 1,720 arcs of each view matched the flat
 routed block timed from the pins with the sign-off's parasitics of its
 corner to within 0.01 ps.
 
@@ -167,27 +171,26 @@ Clocks and resets
 buffered trunk along the middle of the core to a tap in every logic
 channel, with the registers, clock gates and SRAM clock pins of each
 channel below its tap (the specification's clocking section). Release 1.0
-(commit d55949d) drove one balanced tree from the gap instead, and the
-insertion delays below are release 1.0's; the new tree's figures come
-with its release. ``ring_clk`` enters at the north edge over the tree zone
+(commit d55949d) drove one balanced tree from the gap instead, with
+``clk`` from 349 to 433 ps at SS. ``ring_clk`` enters at the north edge over the tree zone
 and has its own small tree. The two clocks are asynchronous, and every
 crossing inside the block goes through a synchroniser or is qualified by
 one.
 
-.. table:: Clock insertion delay (signoff_04, estimates)
+.. table:: Clock insertion delay (signoff_07, estimates)
 
    ======  ===============  =================  ==================
    corner  ``clk`` mean     ``clk`` sinks      ``ring_clk`` sinks
    ======  ===============  =================  ==================
-   SS      397 ps           349 to 433 ps      97.5 to 101.1 ps
-   TT      296 ps           259 to 325 ps      69.8 to 73.5 ps
-   FF      238 ps           209 to 268 ps      54.4 to 58.2 ps
+   SS      329 ps           315.0 to 344.5 ps  95.5 to 99.7 ps
+   TT      248 ps           233.9 to 260.4 ps  68.2 to 71.9 ps
+   FF      201 ps           185.7 to 214.2 ps  53.0 to 56.6 ps
    ======  ===============  =================  ==================
 
 The figures are the project's clock tree check over every sink, without
 derates, with the sign-off's parasitics. At the port
-registers ``clk`` arrives within 50 ps of their mean at SS, which the
-sign-off checks.
+registers ``clk`` arrives within 14.9 ps of their mean at SS, where the
+sign-off allows 30 ps.
 
 The insertion delays here count from the clock's edge at the port with the
 sign-off's stand-in ``BUFx2_ASAP7_75t_R`` ahead of it, as the sign-off
@@ -218,7 +221,7 @@ Scan
 Every flip-flop is on one of 16 chains, which are stitched after placement.
 No chain mixes clocks or ends on the first stage of a synchroniser.
 
-.. table:: Scan chains (signoff_04)
+.. table:: Scan chains (signoff_07)
 
    ===============================  ============  =====
    chains                           clock         flops
@@ -235,7 +238,7 @@ a shift reads and writes no table and every flop is clocked. The scan flops
 drive their chains from an inverting output, so the bit seen at
 ``scan_out`` may be the inverse of the bit shifted in, as the chain's
 netlist gives it. The functional outputs carry no meaning while
-``scan_en`` is high. In signoff_04 the shift simulation of the routed
+``scan_en`` is high. In signoff_07 the shift simulation of the routed
 netlist passed through all 16 chains.
 
 Power
@@ -270,14 +273,15 @@ rail beneath it. The M9 columns stand under these bump columns. The
 ``VSS`` column at x = 0 lies on the west edge and has three straps,
 starting at the core's edge.
 
-.. table:: Power and drop (signoff_04, estimates)
+.. table:: Power and drop (signoff_07, estimates)
 
    ==========================  ===============================================
    figure                      value
    ==========================  ===============================================
-   workload power at TT        110.3 mW, of which about 92 mW in the SRAMs
-   static drop on ``VDD``      0.77 %, 5.38 mV, against 2 %
-   static drop on ``VSS``      0.80 %, 5.63 mV, against 2 %
+   workload power at TT        109.8 mW, of which about 92 mW in the SRAMs
+   clock network, workload     6.41 mW
+   static drop on ``VDD``      0.61 %, 4.27 mV, against 2 %
+   static drop on ``VSS``      0.66 %, 4.60 mV, against 2 %
    ==========================  ===============================================
 
 The drop takes 2 mW for every macro on top of the workload's power, with
@@ -345,28 +349,28 @@ read from the 12 rule macros at one address.
 Open items
 ----------
 
-Release 1.0 is not signed off: signoff_04 ends SIGNOFF OPEN with 25
-checks passed, the DRC deck's markers at the SRAM pins and the die area
-goal open. Its figures equal those of signoff_03, the same command in the
-working build.
+Release 1.1 is not signed off: signoff_07 ends SIGNOFF OPEN with every
+check passed but the DRC deck's markers at the SRAM pins and the die area
+goal.
 
-.. table:: Open items (signoff_04)
+.. table:: Open items (signoff_07)
 
    ==========================  ==================================================================
    item                        figure and cause
    ==========================  ==================================================================
-   DRC at the SRAM pins        476 M4.S.2 and 260 M4.W.5 markers in the windows drawn, every
+   DRC at the SRAM pins        496 M4.S.2 and 260 M4.W.5 markers in the windows drawn, every
                                one on the M4 pin shapes of the kit's SRAM abstracts, which no
                                routing can move. The sign-off check counts them, and a check of
                                the project fails on any marker off those shapes.
    die area                    58,052 um2 against a 52,574 um2 goal, since no lower core holds
                                the policy table and the two rows of rule macros
-   utilization                 51.8 % of the core after routing and 48.8 % at the floorplan,
+   utilization                 51.5 % of the core after routing and 48.8 % at the floorplan,
                                against 53 %, since the netlist is smaller than planned
-   clock skew                  83 ps at SS and 59 ps at FF over the ``clk`` sinks, against a
-                               30 ps goal
-   hold margin                 +4.6 ps at TT, +5.0 ps at FF and +5.4 ps at SS, little margin
+   hold margin                 +5.51 ps at FF, +9.08 ps at TT and +14.84 ps at SS, little margin
                                for a hierarchy or for other SRAM views
+   hold buffers                2,334 register-launched against a goal of 2,157 and 1,437 on port
+                               paths against 1,294; the SRAM inputs' 50 ps hold and the
+                               ``key_data`` budget keep them
    three rule lanes            the fallback setting is not built, and the RTL rejects it
    view checks                 the Liberty views are compared with the project's own flat timing,
                                which shares their arc definition; no other timer has read them

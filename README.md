@@ -6,85 +6,91 @@ root stage and six levels, compares up to eight rules on a four-lane rule
 scanner, reads the winning policy and returns a 56-bit result exactly 23
 cycles later. Tables are written over the line card's 100 MHz register ring.
 The block is one flat level, `lairg_spd`, in ASAP7 at 1.0 GHz, with 19 SRAM
-macros. Release 1.0 is commit d55949d. It is not signed off: its sign-off run,
-`signoff_04`, ends SIGNOFF OPEN.
+macros. Release 1.1 is commit 66fe5da. It is not signed off: its sign-off
+run, `signoff_07`, ends SIGNOFF OPEN on the same two listed items as the
+previous release, release 1.0 (commit d55949d, `signoff_04`).
 
 ![Routed block: tree banks at the west, the three pairs of rule columns, the policy table at the east](runs/lairg_spd_route.png)
 
 ## Targets and results
 
 Figures are from the run named in each row (records in `runs/`).
-Release 1.0 is commit d55949d, and `signoff_04` is its release run: one
+Release 1.1 is commit 66fe5da, and `signoff_07` is its release run: one
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with
-an empty `build/` and an empty home folder, which took 3 h 6 min
-(`runs/signoff_04_release_1_0.rst`). `runs/signoff.csv` holds the figures
-that it recorded. Its figures equal those of `signoff_03`, the same command
-in the working build at commit 5b02afe. `outline_01`, `synth_01` and
-`cts_04` are trials. Every timing, power and drop figure rests on the kit's
-typical-only SRAM views with a 10% derate, so those figures are estimates.
+an empty `build/` and an empty home folder, which took 2 h 32 min
+(`runs/signoff_07_release_1_1.rst`). `runs/signoff.csv` holds the figures
+that it recorded. Release 1.1 changes only the `clk` tree and the ECO
+stage; the RTL, the testbench, the port budgets and the function are those
+of release 1.0, whose release run was `signoff_04`
+(`runs/signoff_04_release_1_0.rst`). `signoff_05` and `signoff_06` are
+earlier clean-checkout runs of the new tree, and `outline_01`, `synth_01`
+and `cts_04` are trials. Every timing, power and drop figure rests on the
+kit's typical-only SRAM views with a 10% derate, so those figures are
+estimates.
 
-The block is not signed off. `signoff_04` ends SIGNOFF OPEN with 25
-checks passed and two open, each listed in `signoff/pending`:
+The block is not signed off. `signoff_07` ends SIGNOFF OPEN with every
+check passed but two, each listed in `signoff/pending`:
 
-- `drc`: the deck's 476 M4.S.2 and 260 M4.W.5 markers, which all lie on the
+- `drc`: the deck's 496 M4.S.2 and 260 M4.W.5 markers, which all lie on the
   SRAM abstracts' own LEF pins and are listed as a fault of the sign-off
   command (`runs/drc_01_sram_pins.rst`); the project's marker check stands
-  in and passed on all 736.
+  in and passed on all 756.
 - `goals`: the die area goal, which no outline that holds the macros can
   meet (`runs/outline_01.rst`).
 
-The clock skew goal, the starting utilization, the thin hold margin and the
-untried three-lane setting are listed misses too. The lock check was not
-applicable in the clean clone, which has no locked limits beside it; run
-alone on the same `signoff/` files it passed. The RTL is frozen at commit
-9f15eeb (`runs/rtl_freeze.rst`).
+The two hold buffer goals of release 1.1, the starting utilization, the
+thin hold margin and the untried three-lane setting are listed misses too.
+The RTL is frozen at commit 9f15eeb (`runs/rtl_freeze.rst`).
 
-The picture above is the routed layout of `signoff_04`, drawn by
+The picture above is the routed layout of `signoff_07`, drawn by
 `scripts/layout_picture.tcl` without the supply grid.
 
 | target | specification | measured | run | status |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | setup slack +2.8 ps at SS, func and shift | signoff_04 | met (estimate) |
-| hold at SS and FF | 8 ps uncertainty | hold slack +5.4 ps at SS, +5.0 ps at FF, +4.6 ps at TT | signoff_04 | met (estimate), thin margin listed |
-| clock skew goal | 30 ps | clk 349 to 433 ps at SS (83 ps), 259 to 325 ps at TT (66 ps), 209 to 268 ps at FF (59 ps); port registers within 50 ps | signoff_04 | miss, listed |
-| ring clock | 100 MHz, 300 ps uncertainty | within the slack above | signoff_04 | met |
-| scan shift | 100 MHz, 16 chains | 15 chains of 431 or 432 clk flops, 1 of 75 ring_clk flops; shift mode timed, shift simulation through all chains passed | signoff_04 | met |
-| latency | fixed, at most 24 | 23 in every result, on RTL and netlists | signoff_04 | met |
-| throughput | one key every two cycles | 2.0 cycles per key, sustained | signoff_04 | met |
-| coverage | 90% of lines and branches | 100% and 100% | signoff_04 | met |
-| mutants | 85% of 30, 70% of 20 in control | passed; one survivor, a node bit that a tree bank stores and nothing reads, so no port test can see it | signoff_04 | met, survivor listed |
-| outline | twice as wide as tall | 340.74 x 170.37 um die, 338.58 x 168.21 um core, the smallest that the macros allow | outline_01, signoff_04 | met |
-| die area goal | at most 52,574 um2 | 58,052 um2 | signoff_04 | miss, listed: the macros need a taller core |
-| starting utilization | 53% | 48.8% at the floorplan, 51.8% routed | route_05, signoff_04 | miss, listed |
-| cells | about 24,000 planned, at most 48,000 | 22,233 at synthesis, 31,662 routed | signoff_04 | met |
-| SRAM macros | at most 24, no withdrawn shape | 19; no 256x256 in any of the 20 hand-off views and inputs searched | signoff_04 | met |
-| Vt mix | SLVT at most 35% of cells | 0.4% | signoff_04 | met |
-| static IR drop | at most 2% per rail, 2 mW per macro | VDD 0.77% (5.38 mV), VSS 0.80% (5.63 mV), bump sites on a 50 um grid | signoff_04 | met (estimate) |
-| routing | signals M1 to M7, power M8 and M9 | no router marker, routing and LVS checks passed; deck: 476 M4.S.2 and 260 M4.W.5 markers, all on the SRAM abstracts' pins | signoff_04 | open, listed as a tool fault |
-| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained and met; least slack setup +123 ps at SS (`key_valid`), hold +10.8 ps at FF (`key_data`) | signoff_04 | met (estimate) |
-| power | workload at 1 GHz | 110.3 mW, of which about 92 mW in the SRAMs | signoff_04 | estimate |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, 30 ps setup uncertainty | setup slack +6.90 ps at SS in func, +282.59 ps in shift | signoff_07 | met (estimate) |
+| hold at SS and FF | 8 ps uncertainty | hold slack +14.84 ps at SS, +5.51 ps at FF, +9.08 ps at TT | signoff_07 | met (estimate), thin margin listed |
+| clock skew goal | 30 ps | clk 315.0 to 344.5 ps at SS (29.5 ps), 233.9 to 260.4 ps at TT (26.5 ps), 185.7 to 214.2 ps at FF (28.5 ps) over all 6,494 sinks; port registers within 14.9 ps of their mean | signoff_07 | met |
+| ring clock | 100 MHz, 300 ps uncertainty | within the slack above | signoff_07 | met |
+| scan shift | 100 MHz, 16 chains | 15 chains of 431 or 432 clk flops, 1 of 75 ring_clk flops; shift mode timed, shift simulation through all chains passed | signoff_07 | met |
+| latency | fixed, at most 24 | 23 in every result, on RTL and netlists | signoff_07 | met |
+| throughput | one key every two cycles | 2.0 cycles per key, sustained | signoff_07 | met |
+| coverage | 90% of lines and branches | 100% and 100% | signoff_07 | met |
+| mutants | 85% of 30, 70% of 20 in control | passed; one survivor, a node bit that a tree bank stores and nothing reads, so no port test can see it | signoff_07 | met, survivor listed |
+| outline | twice as wide as tall | 340.74 x 170.37 um die, 338.58 x 168.21 um core, the smallest that the macros allow | outline_01, signoff_07 | met |
+| die area goal | at most 52,574 um2 | 58,052 um2 | signoff_07 | miss, listed: the macros need a taller core |
+| starting utilization | 53% | 48.8% at the floorplan, 51.5% routed | route_05, signoff_07 | miss, listed |
+| cells | about 24,000 planned, at most 48,000 | 22,233 at synthesis, 29,900 routed | signoff_07 | met |
+| SRAM macros | at most 24, no withdrawn shape | 19; no 256x256 in any of the 20 hand-off views and inputs searched | signoff_07 | met |
+| Vt mix | SLVT at most 35% of cells | 0.4% | signoff_07 | met |
+| static IR drop | at most 2% per rail, 2 mW per macro | VDD 0.61% (4.27 mV), VSS 0.66% (4.60 mV), bump sites on a 50 um grid | signoff_07 | met (estimate) |
+| routing | signals M1 to M7, power M8 and M9 | no router marker, routing and LVS checks passed; deck: 496 M4.S.2 and 260 M4.W.5 markers, all on the SRAM abstracts' pins | signoff_07 | open, listed as a tool fault |
+| west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained and met; least slack setup +90.2 ps at SS (`key_valid`), hold +6.0 ps at FF (`ring_in_data`) | signoff_07 | met (estimate) |
+| power | workload at 1 GHz | 109.8 mW, of which about 92 mW in the SRAMs; clock network 6.41 mW | signoff_07 | estimate |
 
-## Clock tree of the next release
+## Clock tree
 
-Release 1.0's `clk` tree hung the clock gates on a tree of their own and
-cost 5,608 hold buffers and 83 ps of skew (`runs/clock_01_baseline.rst`).
-The flow now builds a trunk from the clock pin, moved under the rule B
-channel, to a tap in every logic channel, with the clock gates cloned
-beside their taps (`runs/cts_05_channel_trunk.rst`), and the ECO stage
-balances whole branches on the routed extraction in place of the
-port-register delay chains (`runs/route_06_channel_trunk.rst`). That
-layout has been routed and taken through the ECO stage in the working
-build, but has had no sign-off run yet, so it is not a release. Release
-1.0 stays the release until a clean-checkout `make signoff` of the new tree
-beats it.
+`clk` enters at the south edge under the rule B channel and drives a
+buffered trunk along the middle of the core to a tap in every logic
+channel; each clock gate is cloned beside the tap of every channel that
+holds its registers, and each SRAM gets a leaf buffer in the channel at its
+clock pin (`runs/cts_05_channel_trunk.rst`). After detailed routing, the
+ECO stage balances whole branches on the routed extraction at SS and FF: a
+branch with an early sink takes delay at its input while its latest sink
+stays in a 28 ps window, and its children are judged again after that
+(`runs/route_07_eco_rounds.rst`). Release 1.0 hung the clock gates on a
+tree of their own (`runs/clock_01_baseline.rst`).
 
-| figure | release 1.0 (signoff_04, clock_01) | next release, working build (route_06) |
-|---|---|---|
-| `clk` skew at SS, TT, FF | 83.3, 66.2, 59.4 ps | 39.4, 31.1, 30.5 ps after the first ECO round |
-| `clk` insertion at SS | 349 to 433 ps | 305 to 345 ps |
-| hold buffers | 5,608 | 3,547 after the first ECO round |
-| setup at SS, hold at FF (ECO reports, one corner a session) | +2.82 ps, +5.02 ps | +5.88 ps, -0.52 ps after the first ECO round, before the second |
-| port registers from their mean at SS | within the sign-off's 50 ps, after the delay chains | 15.6 ps after the first ECO round |
+| figure | release 1.0 (signoff_04, clock_01) | release 1.1 (signoff_07) | goal |
+|---|---|---|---|
+| `clk` skew over every sink at SS, TT, FF | 83.3, 66.2, 59.4 ps | 29.5, 26.5, 28.5 ps | at most 30 ps at SS and FF: met |
+| `clk` insertion at SS | 349.3 to 432.6 ps | 315.0 to 344.5 ps | lower, floor about 225 ps: met |
+| hold buffers, register-launched | 4,314 | 2,334 | at most 2,157: missed, listed |
+| hold buffers, port paths | 1,294 | 1,437 | no more: missed, listed |
+| hold buffers, all | 5,608 | 3,771 | |
+| clock network power, workload at TT | 6.64 mW | 6.41 mW | no higher: met |
+| cell area | 4,731.9 um2 | 4,597.7 um2 | no higher: met |
+| hold slack at FF (TT, SS) | +5.02 ps (+4.60, +5.43) | +5.51 ps (+9.08, +14.84) | no lower at FF: met |
+| setup slack at SS, func and shift | +2.82 ps | +6.90 ps, +282.59 ps | not negative: met |
 
 ## Memory map
 
