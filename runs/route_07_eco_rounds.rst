@@ -1,5 +1,5 @@
 route_07: the ECO stage's rounds to the end, with a new session after DRT-1231
-============================================================================
+==============================================================================
 
 The working build ran the ECO stage of commit f3e4c8b at 8 threads from
 route_06's routed database, with ``make build/lairg_spd/6_final.odb``. Two

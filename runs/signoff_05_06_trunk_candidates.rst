@@ -43,8 +43,9 @@ Figures
    figure                               signoff_04   signoff_05   signoff_06
    ===================================  ===========  ===========  ===========
    setup slack, SS (func), ps           +2.82        +5.87        +6.90
-   hold slack, SS / TT / FF, ps         5.43 / 4.60  11.50 / 8.94 14.84 / 9.08
-                                        / 5.02       / 5.51       / 4.59
+   hold slack at SS, ps                 +5.43        +11.50       +14.84
+   hold slack at TT, ps                 +4.60        +8.94        +9.08
+   hold slack at FF, ps                 +5.02        +5.51        +4.59
    cell area, um2                       4,731.9      4,591.9      4,597.7
    placed cells                         31,662       29,820       29,899
    clock network power, mW              6.64         6.40         6.41

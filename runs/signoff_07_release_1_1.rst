@@ -94,7 +94,7 @@ Before and after
 ----------------
 
 Release 1.0 is signoff_04 (commit d55949d), with its clock tree and hold
-buffers measured in clock_01. The goals are those of the job that built
+buffers measured in clock_01. The goals are the clock tree goals set for
 release 1.1.
 
 .. table:: Release 1.1 against release 1.0
