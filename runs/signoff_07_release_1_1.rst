@@ -168,7 +168,7 @@ Hold buffers
    port-launched                                        1,294        1,437
    ===================================================  ===========  ===========  =========
 
-Between registers the buffers fell by half and more. 1,338 of the
+Between registers the buffers fell from 2,650 to 1,379, by 48 %. 1,338 of the
 2,334 register-launched buffers lie on paths whose two ends hang on
 different branches of the tree. The SRAM inputs keep most of theirs, since
 the kit's SRAM views ask 50 ps of hold at every pin and corner, which no
