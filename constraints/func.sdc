@@ -86,3 +86,13 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# sram write data
+# The node, rule and policy holding registers drive the macros' write data directly. Each loads only when its
+# entry completes, never from the edge that starts its write up to the edge at which the macro writes, and a scan
+# shift holds every chip and write enable low, so write data never changes at an edge where its macro writes.
+# Their hold check to the write data guards nothing and is removed; setup stays one cycle, and address, chip
+# enable and write enable keep their hold check. The formal proof in formal/ shows the stability on the RTL.
+set holding_registers [get_cells {node_hold[*]_reg rule_hold[*]_reg policy_hold[*]_reg}]
+set write_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name =~ wd_in*"]
+set_false_path -hold -from $holding_registers -to $write_data_pins
