@@ -30,7 +30,16 @@ foreach {corner process} {slow SS fast FF} {
     }
 }
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL* ICG*}
+# cells that synthesis, the tree and repair leave out
+# fractional-drive cells, as the platform bars them; among them are the delay cells HB1xp67 to HB4xp67, which
+# only the ECO's hold repair places, since they cost more setup at SS for each picosecond of hold at FF
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# flops that have no scan equivalent
+lappend dont_use DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# latches, which the design does not use, and clock gates, which come only from the clock gate wrapper
+lappend dont_use DHL* DLL* ICG*
 
 # plain fillers of every threshold voltage, since a gap between LVT or SLVT cells takes that implant's filler;
 # decaps added after routing can break spacing to wires

@@ -518,12 +518,10 @@ report_clock_latency -scenes slow >> $report_dir/5_cts_skew.txt
 report_clock_latency -scenes fast >> $report_dir/5_cts_skew.txt
 puts [exec cat $report_dir/5_cts_skew.txt]
 
-# setup first, with SLVT allowed, then hold without it, since SLVT hold buffers would only leak
+# setup only: hold is mended at global route and on the routed extraction, since most buffers that placement
+# estimates asked for here were not needed once the wires were known
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10 -verbose
-set_dont_use [concat $dont_use *_ASAP7_75t_SL]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 25 -verbose
-set_dont_use $dont_use
 detailed_placement
 optimize_mirroring
 check_placement -verbose

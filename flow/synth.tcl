@@ -26,8 +26,15 @@ foreach macro {fakeram_256x64 fakeram_256x128 fakeram7_2048x39} {
     lappend macro_libs $platform_dir/lib/NLDM/$macro.lib
 }
 
-# cells with no scan twin stay out, so every flop maps to a DFFHQN or DFFLQN type
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*}
+# fractional-drive cells as the platform bars them, the delay cells among them, which only the ECO's hold
+# repair places
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# scan flops, which the scan stage swaps in, and clock gates, which come only from the clock gate wrapper
+lappend dont_use SDF* ICG*
+
+# flops with no scan equivalent and latches, so that every flop maps to a DFFHQN or DFFLQN type
+lappend dont_use DFFHQx4* DFFLQx4* DFFASRHQNx1* DHL* DLL*
 set dont_use_args {}
 foreach pattern $dont_use {
     lappend dont_use_args -dont_use $pattern
