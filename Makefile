@@ -23,7 +23,7 @@ KLAYOUT_VERSION = $(shell klayout -v | tr -c 'a-zA-Z0-9.+\n' _)
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff fourstate release synth floorplan pdn global-place place scan cts global-route detail-route final gds handoff ci-flow check-floorplan clean FORCE
+.PHONY: all ci signoff fourstate release synth floorplan pdn global-place place scan cts scan-order global-route detail-route final gds handoff ci-flow check-floorplan clean FORCE
 
 all: gds
 
@@ -35,6 +35,7 @@ global-place: $(BUILD_DIR)/4_1_global.odb
 place: $(BUILD_DIR)/4_place.odb
 scan: $(BUILD_DIR)/4_2_scan.odb
 cts: $(BUILD_DIR)/5_cts.odb
+scan-order: $(BUILD_DIR)/5_2_scan_order.odb
 global-route: $(BUILD_DIR)/6_1_global_route.odb
 detail-route: $(BUILD_DIR)/6_2_route.odb
 final: $(BUILD_DIR)/6_final.odb
@@ -117,8 +118,16 @@ $(BUILD_DIR)/5_cts.odb: $(STAMP_DIR)/cts
 	$(OPENROAD) flow/cts.tcl > $(LOG_DIR)/5_cts.log 2>&1 || { tail -30 $(LOG_DIR)/5_cts.log; exit 1; }
 	CHECK_DB=$@ $(OPENROAD) scripts/check_clock_taps.tcl > $(LOG_DIR)/5_cts_taps.log 2>&1 || { tail -30 $(LOG_DIR)/5_cts_taps.log; exit 1; }
 
-$(STAMP_DIR)/global_route: FORCE $(BUILD_DIR)/5_cts.odb
-	@flow/stamp.sh $@ flow/global_route.tcl flow/corners.tcl $(BUILD_DIR)/5_cts.odb $(SDC_FUNC)
+# scan chains ordered on the tree, so that consecutive flops share a leaf buffer
+$(STAMP_DIR)/scan_order: FORCE $(BUILD_DIR)/5_cts.odb
+	@flow/stamp.sh $@ flow/scan_order.tcl scripts/check_scan_order.tcl flow/corners.tcl $(BUILD_DIR)/5_cts.odb $(SDC_FUNC)
+
+$(BUILD_DIR)/5_2_scan_order.odb: $(STAMP_DIR)/scan_order
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) flow/scan_order.tcl > $(LOG_DIR)/5_2_scan_order.log 2>&1 || { tail -30 $(LOG_DIR)/5_2_scan_order.log; exit 1; }
+
+$(STAMP_DIR)/global_route: FORCE $(BUILD_DIR)/5_2_scan_order.odb
+	@flow/stamp.sh $@ flow/global_route.tcl flow/corners.tcl $(BUILD_DIR)/5_2_scan_order.odb $(SDC_FUNC)
 
 $(BUILD_DIR)/6_1_global_route.odb: $(STAMP_DIR)/global_route
 	@mkdir -p $(LOG_DIR)
@@ -132,16 +141,17 @@ $(BUILD_DIR)/6_2_route.odb: $(STAMP_DIR)/detail_route
 	$(OPENROAD) flow/detail_route.tcl > $(LOG_DIR)/6_2_route.log 2>&1 || { tail -30 $(LOG_DIR)/6_2_route.log; exit 1; }
 
 $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
-	@flow/stamp.sh $@ flow/eco.tcl flow/eco_report.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC)
+	@flow/stamp.sh $@ flow/eco.tcl flow/eco_report.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC) $(SDC_SHIFT)
 
-# ECO rounds on the routed database, each a session of its own and then timed at SS, TT and FF, one corner a
-# session as the sign-off times them, until no endpoint is under its hold floor at any corner; a round's own
-# routing can leave a new endpoint under the floor beside the pins it buffered (4.59 ps at an SRAM's write data
-# after round 2 of the balanced tree), so a fourth round is allowed
+# ECO rounds on the routed database, each a session of its own, then timed one corner a session as the sign-off
+# times them, at SS, TT and FF in both modes. Round 0 repairs slew, clock pins and setup and balances the tree,
+# so that hold is mended from round 1 on the tree that is routed, until no endpoint is under its floor. A round's
+# own routing can leave a new endpoint under the floor beside the pins it buffered, so up to four hold rounds
+# run. The endpoints that the last round leaves under the floor are written down, and one under zero stops it.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(BUILD_DIR)/6_3_eco_*.reroute
-	@for round in 0 1 2 3; do \
+	@for round in 0 1 2 3 4; do \
 		echo "ECO round $$round"; \
 		for attempt in 1 2 3; do \
 			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_3_eco_$$round.log 2>&1 && break; \
@@ -149,20 +159,38 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 			if [ $$attempt -eq 3 ] || ! grep -q "DRT-1231" $(LOG_DIR)/6_3_eco_$$round.log; then tail -30 $(LOG_DIR)/6_3_eco_$$round.log; exit 1; fi; \
 			grep "^eco: DRT-1231" $(LOG_DIR)/6_3_eco_$$round.log; \
 		done; \
+		grep "^eco: [0-9]* hold cells\|endpoints under their floor" $(LOG_DIR)/6_3_eco_$$round.log; \
 		stage=6_3_eco_$$round; \
 		for corner in SS TT FF; do \
-			ECO_STAGE=$$stage ECO_CORNER=$$corner $(OPENROAD) flow/eco_report.tcl > $(LOG_DIR)/$${stage}_$$corner.log 2>&1 || { tail -30 $(LOG_DIR)/$${stage}_$$corner.log; exit 1; }; \
+			for mode in func shift; do \
+				log=$(LOG_DIR)/$${stage}_$$corner$$( [ $$mode = shift ] && echo _shift ).log; \
+				ECO_STAGE=$$stage ECO_CORNER=$$corner ECO_MODE=$$mode $(OPENROAD) flow/eco_report.tcl > $$log 2>&1 || { tail -30 $$log; exit 1; }; \
+			done; \
 		done; \
 		for report in timing clocks paths hold; do \
 			cat $(BUILD_DIR)/reports/$${stage}_SS_$$report.txt $(BUILD_DIR)/reports/$${stage}_TT_$$report.txt \
 			    $(BUILD_DIR)/reports/$${stage}_FF_$$report.txt > $(BUILD_DIR)/reports/$${stage}_$$report.txt || exit 1; \
 		done; \
+		for report in timing hold; do \
+			cat $(BUILD_DIR)/reports/$${stage}_SS_shift_$$report.txt $(BUILD_DIR)/reports/$${stage}_TT_shift_$$report.txt \
+			    $(BUILD_DIR)/reports/$${stage}_FF_shift_$$report.txt >> $(BUILD_DIR)/reports/$${stage}_$$report.txt || exit 1; \
+		done; \
 		cat $(BUILD_DIR)/reports/$${stage}_timing.txt; \
 		cut -d' ' -f1 $(BUILD_DIR)/reports/$${stage}_hold.txt | sort -u | wc -l > $(BUILD_DIR)/$$stage.misses; \
 		last=$$round; \
-		[ "$$(cat $(BUILD_DIR)/$$stage.misses)" -eq 0 ] && break; \
+		[ $$round -gt 0 ] && [ "$$(cat $(BUILD_DIR)/$$stage.misses)" -eq 0 ] && break; \
 	done; \
 	echo "ECO final from round $$last"; \
+	for corner in SS TT FF; do \
+		for mode in func shift; do \
+			suffix=$$( [ $$mode = shift ] && echo _shift ); \
+			sed "s/^/$$corner $$mode /" $(BUILD_DIR)/reports/6_3_eco_$${last}_$$corner$${suffix}_hold.txt || exit 1; \
+		done; \
+	done > $(BUILD_DIR)/reports/6_final_hold_floor.txt; \
+	echo "endpoints under the hold floor after the last round: $$(wc -l < $(BUILD_DIR)/reports/6_final_hold_floor.txt)"; \
+	cat $(BUILD_DIR)/reports/6_final_hold_floor.txt; \
+	awk 'NF != 5 || $$4 !~ /^-?[0-9.]+$$/ { print "unparsed: " $$0; bad = 1 } $$4 < 0 { print "under zero: " $$0; bad = 1 } END { exit bad }' \
+	    $(BUILD_DIR)/reports/6_final_hold_floor.txt || exit 1; \
 	for view in odb def spef; do cp $(BUILD_DIR)/6_3_eco_$$last.$$view $(BUILD_DIR)/6_final.$$view; done; \
 	for report in timing.txt clocks.txt paths.txt; do cp $(BUILD_DIR)/reports/6_3_eco_$${last}_$$report $(BUILD_DIR)/reports/6_final_$$report; done; \
 	cp $(BUILD_DIR)/reports/6_3_eco_$$last.png $(BUILD_DIR)/reports/6_final.png
@@ -213,6 +241,7 @@ signoff: gds handoff
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_slvt.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_clock_taps.tcl || status=1; \
+	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) scripts/check_scan_order.tcl || status=1; \
 	CHECK_DB=$(BUILD_DIR)/6_final.odb SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef SPEF_TT=$(SIGNOFF_OUT)/parasitics/TT.spef \
 	    SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef \
 	    $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 
-read_db $build_dir/5_cts.odb
+read_db $build_dir/5_2_scan_order.odb
 set_dont_use $dont_use
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
