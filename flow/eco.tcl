@@ -40,22 +40,6 @@ report_stage 6_3_eco_${round}_before
 # does, so paths from input ports need no floor of their own
 set hold_floor 5.5
 
-# hold endpoints under their floor at either corner
-proc hold_misses {} {
-    global hold_floor
-    set pins {}
-    foreach scene {slow fast} {
-        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
-                              -slack_max $hold_floor -sort_by_slack] {
-            set pin [get_full_name [get_property $path_end endpoint]]
-            if {[lsearch -exact $pins $pin] < 0} {
-                lappend pins $pin
-            }
-        }
-    }
-    return $pins
-}
-
 # cells that move or change lose their wires and are routed again
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -328,57 +312,152 @@ if {$round == 0} {
     }
 }
 
-# repair_timing -hold re-estimates every net it touches without the routed parasitics, made a shift path 13 ps
-# worse and kept 3 buffers, so each endpoint under the floor gets an RVT buffer at its pin instead,
-# where setup leaves room for it
-set hold_buffers 0
-
-# endpoints that the previous round's reports at SS, TT and FF left under their floor, in case this session's two
-# corners see them above it
-set reported {}
+# Hold is mended from round 1 on, once round 0's balanced tree is routed and extracted. repair_timing -hold
+# re-estimates every net it touches without the routed parasitics, so each endpoint under the floor gets, in
+# one pass, a chain of delay cells at its pin sized from its worst shortfall at SS, TT and FF.
+set hold_cells 0
+set cell_counts [dict create]
 if {$round > 0} {
-    foreach corner {SS TT FF} {
-        set file $report_dir/6_3_eco_[expr {$round - 1}]_${corner}_hold.txt
-        if {![file exists $file]} {
-            error "$file is missing"
-        }
-        foreach line [split [string trim [exec cat $file]] \n] {
-            if {[lsearch -exact $reported [lindex $line 0]] < 0} {
-                lappend reported [lindex $line 0]
-            }
-        }
+    # FF and SS delay in ps of each cell into 1.5 fF at 20 ps input slew, and its area in um2, from
+    # scripts/delay_cell_table.tcl; SLVT is left out, since it would only leak more
+    set delay_cells {
+        BUFx2_ASAP7_75t_L   15.1  25.7 0.0729
+        BUFx2_ASAP7_75t_R   18.3  33.2 0.0729
+        HB1xp67_ASAP7_75t_L 17.8  31.4 0.0583
+        HB1xp67_ASAP7_75t_R 21.4  40.3 0.0583
+        HB2xp67_ASAP7_75t_L 26.0  46.9 0.0729
+        HB2xp67_ASAP7_75t_R 31.1  61.8 0.0729
+        HB3xp67_ASAP7_75t_L 34.2  64.2 0.0875
+        HB3xp67_ASAP7_75t_R 41.3  86.0 0.0875
+        HB4xp67_ASAP7_75t_L 43.0  83.2 0.1021
+        HB4xp67_ASAP7_75t_R 52.6 112.3 0.1021
     }
-    puts "eco: [llength $reported] endpoints under their floor in the reports of round [expr {$round - 1}]"
-}
+    unset_dont_use [lmap {cell fast slow area} $delay_cells {set cell}]
 
-for {set pass 0} {$pass < 4} {incr pass} {
-    set endpoints [hold_misses]
-    if {$pass == 0} {
-        foreach name $reported {
-            if {[lsearch -exact $endpoints $name] < 0} {
-                lappend endpoints $name
+    # shortfall under the floor at each corner, from this session's two corners and the previous round's
+    # reports, which also hold TT and shift mode
+    set shortfall [dict create]
+    proc add_shortfall {name slack} {
+        global shortfall hold_floor
+        set need [expr {$hold_floor - $slack}]
+        if {$need > 0 && (![dict exists $shortfall $name] || [dict get $shortfall $name] < $need)} {
+            dict set shortfall $name $need
+        }
+    }
+    foreach scene {slow fast} {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 -endpoint_path_count 1 \
+                              -slack_max $hold_floor -sort_by_slack] {
+            add_shortfall [get_full_name [get_property $path_end endpoint]] [expr {[get_property $path_end slack]}]
+        }
+    }
+    set previous 6_3_eco_[expr {$round - 1}]
+    foreach corner {SS TT FF} {
+        foreach file [list $report_dir/${previous}_${corner}_hold.txt $report_dir/${previous}_${corner}_shift_hold.txt] {
+            if {![file exists $file]} {
+                error "$file is missing"
+            }
+            foreach line [split [string trim [exec cat $file]] \n] {
+                if {[llength $line] != 3 || ![string is double [lindex $line 1]]} {
+                    error "$file: unparsed line '$line'"
+                }
+                add_shortfall [lindex $line 0] [lindex $line 1]
             }
         }
     }
-    puts "eco: hold pass $pass, [llength $endpoints] endpoints under their floor"
-    if {[llength $endpoints] == 0} {
-        break
-    }
-    foreach name $endpoints {
-        set pin [get_pins $name]
-        set setup [get_property $pin slack_max]
-        if {$setup < 40} {
-            puts "eco: $name left, setup slack $setup ps"
-            continue
+    puts "eco: [dict size $shortfall] endpoints under their floor"
+
+    # The cheapest chain of one cell type, with at most one cell of another type for the rest, whose FF delay
+    # covers the need and whose SS delay, with the 5% late derate and 5 ps to spare, fits in the setup slack.
+    # Fewer cells come first, then LVT, whose SS delay grows less for each ps of FF delay, then less area.
+    proc choose_chain {need setup} {
+        global delay_cells
+        set best {}
+        set best_key {}
+        set partial {}
+        set partial_delay 0
+        foreach {cell fast slow area} $delay_cells {
+            for {set count 1} {$count <= 6} {incr count} {
+                foreach {extra extra_fast extra_slow extra_area} [concat {{} 0 0 0} $delay_cells] {
+                    set chain [lrepeat $count $cell]
+                    if {$extra ne ""} {
+                        if {$extra eq $cell} {
+                            continue
+                        }
+                        lappend chain $extra
+                    }
+                    set chain_fast [expr {$count * $fast + $extra_fast}]
+                    set chain_slow [expr {$count * $slow + $extra_slow}]
+                    if {1.05 * $chain_slow + 5 > $setup} {
+                        continue
+                    }
+                    if {$chain_fast < $need} {
+                        if {$chain_fast > $partial_delay} {
+                            set partial $chain
+                            set partial_delay $chain_fast
+                        }
+                        continue
+                    }
+                    set key [list [llength $chain] [string match *_R $cell] [expr {$count * $area + $extra_area}]]
+                    if {$best eq "" || [chain_better $key $best_key]} {
+                        set best $chain
+                        set best_key $key
+                    }
+                }
+            }
         }
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name eco_hold_${round}_$hold_buffers -net_name eco_hold_net_${round}_$hold_buffers
-        incr hold_buffers
+        return [expr {$best ne "" ? [list 1 $best] : [list 0 $partial]}]
+    }
+    proc chain_better {key other} {
+        foreach a $key b $other {
+            if {$a < $b - 1e-9} {
+                return 1
+            }
+            if {$a > $b + 1e-9} {
+                return 0
+            }
+        }
+        return 0
+    }
+
+    # a top-up pass catches chains that fell short of the table's delays, on the loads they really drive
+    for {set pass 0} {$pass < 3} {incr pass} {
+        if {$pass > 0} {
+            set shortfall [dict create]
+            foreach scene {slow fast} {
+                foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 5000 \
+                                      -endpoint_path_count 1 -slack_max $hold_floor -sort_by_slack] {
+                    add_shortfall [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
+                }
+            }
+            puts "eco: hold pass $pass, [dict size $shortfall] endpoints still under their floor"
+        }
+        if {[dict size $shortfall] == 0} {
+            break
+        }
+        dict for {name need} $shortfall {
+            set pin [get_pins $name]
+            set setup [expr {[get_property $pin slack_max]}]
+            lassign [choose_chain [expr {$need + 0.5}] $setup] complete chain
+            if {!$complete} {
+                puts [format "eco: %s needs %.2f ps, setup slack %.2f ps allows %s" $name $need $setup \
+                          [expr {[llength $chain] ? $chain : "no cell"}]]
+            }
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            foreach cell $chain {
+                insert_buffer -buffer_cell $cell -load_pins $pin \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name eco_hold_${round}_$hold_cells -net_name eco_hold_net_${round}_$hold_cells
+                incr hold_cells
+                dict incr cell_counts $cell
+            }
+        }
+    }
+    set_dont_use $dont_use
+    dict for {cell count} $cell_counts {
+        puts "eco: $count $cell"
     }
 }
-puts "eco: $hold_buffers hold buffers"
+puts "eco: $hold_cells hold cells"
 
 # only new and resized cells move
 set locked {}

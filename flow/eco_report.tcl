@@ -10,7 +10,15 @@ suppress_message STA 1212
 if {$corner ni {SS TT FF}} {
     error "ECO_CORNER is $corner, not SS, TT or FF"
 }
-foreach file [list $build_dir/$stage.odb $build_dir/$stage.spef $::env(SDC_FUNC)] {
+
+# functional mode by default; shift mode writes its slacks and hold endpoints under names of their own
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "ECO_MODE is $mode, not func or shift"
+}
+set sdc [expr {$mode eq "func" ? $::env(SDC_FUNC) : $::env(SDC_SHIFT)}]
+set suffix [expr {$mode eq "func" ? "" : "_shift"}]
+foreach file [list $build_dir/$stage.odb $build_dir/$stage.spef $sdc] {
     if {![file exists $file]} {
         error "$file is missing"
     }
@@ -44,13 +52,13 @@ read_parasitics $build_dir/$stage.spef
 
 set ::clock_tree_built 1
 utl::teeStringBegin
-set failed [catch {read_sdc $::env(SDC_FUNC)} message]
+set failed [catch {read_sdc $sdc} message]
 set log [utl::teeStringEnd]
 if {$failed} {
-    error "$::env(SDC_FUNC): $message"
+    error "$sdc: $message"
 }
 if {[regexp -line {^.*\[WARNING STA-\d+\].*$} $log line]} {
-    error "$::env(SDC_FUNC) is not clean: $line"
+    error "$sdc is not clean: $line"
 }
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
@@ -63,15 +71,15 @@ set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
 set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
-set channel [open $report_dir/${stage}_${corner}_timing.txt w]
-puts $channel [format "%-2s func setup wns %8.2f ps, tns %10.2f ps, hold wns %8.2f ps, tns %10.2f ps" \
-                   $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+set channel [open $report_dir/${stage}_${corner}${suffix}_timing.txt w]
+puts $channel [format "%-2s %s setup wns %8.2f ps, tns %10.2f ps, hold wns %8.2f ps, tns %10.2f ps" \
+                   $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns]
 close $channel
-puts [exec cat $report_dir/${stage}_${corner}_timing.txt]
+puts [exec cat $report_dir/${stage}_${corner}${suffix}_timing.txt]
 
 # hold endpoints under the ECO stage's floor
 set hold_floor 5.5
-set channel [open $report_dir/${stage}_${corner}_hold.txt w]
+set channel [open $report_dir/${stage}_${corner}${suffix}_hold.txt w]
 foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
                       -slack_max $hold_floor -sort_by_slack] {
     set start [get_full_name [get_property $path_end startpoint]]
@@ -79,6 +87,13 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endp
 }
 close $channel
 
+# paths, clock arrivals and port registers in functional mode only
+if {$mode eq "shift"} {
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \
+        > $report_dir/${stage}_${corner}_shift_paths.txt
+    report_checks -path_delay min -group_path_count 10 -format end >> $report_dir/${stage}_${corner}_shift_paths.txt
+    exit
+}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/${stage}_${corner}_paths.txt
 report_checks -path_delay min -group_path_count 20 -format end >> $report_dir/${stage}_${corner}_paths.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap} \
