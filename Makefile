@@ -23,7 +23,7 @@ KLAYOUT_VERSION = $(shell klayout -v | tr -c 'a-zA-Z0-9.+\n' _)
 OPENROAD = openroad -no_splash -threads $(THREADS) -exit
 
 .DELETE_ON_ERROR:
-.PHONY: all ci signoff fourstate release synth floorplan pdn global-place place scan cts scan-order global-route detail-route final gds handoff ci-flow check-floorplan clean FORCE
+.PHONY: all ci signoff fourstate release synth floorplan pdn global-place place scan cts scan-order global-route detail-route final gds handoff ci-flow check-floorplan formal clean FORCE
 
 all: gds
 
@@ -46,7 +46,12 @@ handoff: $(STAMP_DIR)/handoff
 ci: ci-flow
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_function
 	scripts/fourstate.sh build/checks/fourstate
+	scripts/formal.sh build/formal
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_1_global.odb --out build/signoff/ci_early
+
+# write data held at every edge where its macro writes, proved on the RTL, and the proof's mutant
+formal:
+	scripts/formal.sh build/formal
 
 # four-state simulation of the RTL after reset
 fourstate: $(PLATFORM_DIR)/release.txt
