@@ -149,14 +149,15 @@ $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
 	@flow/stamp.sh $@ flow/eco.tcl flow/eco_report.tcl flow/parasitics.tcl flow/corners.tcl $(BUILD_DIR)/6_2_route.odb $(SDC_FUNC) $(SDC_SHIFT)
 
 # ECO rounds on the routed database, each a session of its own, then timed one corner a session as the sign-off
-# times them, at SS, TT and FF in both modes. Round 0 repairs slew, clock pins and setup and balances the tree,
-# so that hold is mended from round 1 on the tree that is routed, until no endpoint is under its floor. A round's
-# own routing can leave a new endpoint under the floor beside the pins it buffered, so up to four hold rounds
-# run. The endpoints that the last round leaves under the floor are written down, and one under zero stops it.
+# times them, at SS, TT and FF in both modes. Round 0 repairs slew and clock pins, rounds 0 and 1 balance the
+# tree and repair setup, and hold is mended from round 2 on the tree that is routed, until no endpoint is under
+# its floor. A round's own routing can leave a new endpoint under the floor beside the pins it buffered, so up to
+# four hold rounds run. The endpoints that the last round leaves under the floor are written down, and one under
+# zero stops the stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(BUILD_DIR)/6_3_eco_*.reroute
-	@for round in 0 1 2 3 4; do \
+	@for round in 0 1 2 3 4 5; do \
 		echo "ECO round $$round"; \
 		for attempt in 1 2 3; do \
 			ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl > $(LOG_DIR)/6_3_eco_$$round.log 2>&1 && break; \
@@ -183,7 +184,7 @@ $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final
 		cat $(BUILD_DIR)/reports/$${stage}_timing.txt; \
 		cut -d' ' -f1 $(BUILD_DIR)/reports/$${stage}_hold.txt | sort -u | wc -l > $(BUILD_DIR)/$$stage.misses; \
 		last=$$round; \
-		[ $$round -gt 0 ] && [ "$$(cat $(BUILD_DIR)/$$stage.misses)" -eq 0 ] && break; \
+		[ $$round -ge 2 ] && [ "$$(cat $(BUILD_DIR)/$$stage.misses)" -eq 0 ] && break; \
 	done; \
 	echo "ECO final from round $$last"; \
 	for corner in SS TT FF; do \

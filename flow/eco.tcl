@@ -54,44 +54,48 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
-# slew, clock and setup repair in the first round only
-if {$round == 0} {
-    # long routed nets: one buffer with 113 loads reached 364 ps at SS against the 320 ps limit
-    repair_design -slew_margin 10 -cap_margin 10
+# Slew and clock pin repair in round 0, then the tree balance and setup repair in rounds 0 and 1, before any
+# hold repair. Round 1 balances again on round 0's routed tree, since an SRAM leaf, whose long wire scales
+# less from SS to FF than a cell does, stayed early at FF after one step (183.8 ps against a window from
+# 188.4 ps).
+set balance_rounds 2
+if {$round < $balance_rounds} {
+    if {$round == 0} {
+        # long routed nets: one buffer with 113 loads reached 364 ps at SS against the 320 ps limit
+        repair_design -slew_margin 10 -cap_margin 10
 
-    # clock pins over 55 ps at SS, which reach the 60 ps limit at TT: the driving buffer is upsized, by two sizes
-    # for an SRAM, whose pin sits at the end of a long wire
-    set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-    set upsized {}
-    foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-        if {[get_property $pin slew_max] <= 55} {
-            continue
-        }
-        set sink [sta::sta_to_db_pin $pin]
-        set driver NULL
-        foreach iterm [[$sink getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+        # clock pins over 55 ps at SS, which reach the 60 ps limit at TT: the driving buffer is upsized, by two sizes
+        # for an SRAM, whose pin sits at the end of a long wire
+        set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+        set upsized {}
+        foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+            if {[get_property $pin slew_max] <= 55} {
+                continue
             }
+            set sink [sta::sta_to_db_pin $pin]
+            set driver NULL
+            foreach iterm [[$sink getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq "NULL" || [lsearch -exact $upsized $driver] >= 0} {
+                continue
+            }
+            set index [lsearch -exact $sizes [[$driver getMaster] getName]]
+            if {$index < 0} {
+                puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ps, driven by [[$driver getMaster] getName]"
+                continue
+            }
+            set step [expr {[[[$sink getInst] getMaster] isBlock] ? 2 : 1}]
+            set master [lindex $sizes [expr {min($index + $step, [llength $sizes] - 1)}]]
+            $driver swapMaster [[ord::get_db] findMaster $master]
+            lappend upsized $driver
         }
-        if {$driver eq "NULL" || [lsearch -exact $upsized $driver] >= 0} {
-            continue
-        }
-        set index [lsearch -exact $sizes [[$driver getMaster] getName]]
-        if {$index < 0} {
-            puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ps, driven by [[$driver getMaster] getName]"
-            continue
-        }
-        set step [expr {[[[$sink getInst] getMaster] isBlock] ? 2 : 1}]
-        set master [lindex $sizes [expr {min($index + $step, [llength $sizes] - 1)}]]
-        $driver swapMaster [[ord::get_db] findMaster $master]
-        lappend upsized $driver
+        puts "eco: [llength $upsized] clock buffers upsized"
     }
-    puts "eco: [llength $upsized] clock buffers upsized"
 
-    # clk sink balance: every clk sink is measured without derates, as the clock tree check measures it, against
-    # a window of 15 ps either side of the median at SS and at FF; early register sinks at SS move to a later
-    # leaf of their own branch, or take a small delay that keeps them in both windows
+    # clk sink balance: every clk sink is measured without derates, as the clock tree check measures it
     set derates [regexp -all -inline -line {^set_timing_derate .*$} [exec cat $::env(SDC_FUNC)]]
     if {[llength $derates] == 0} {
         error "$::env(SDC_FUNC) holds no set_timing_derate line to restore"
@@ -312,12 +316,12 @@ if {$round == 0} {
     }
 }
 
-# Hold is mended from round 1 on, once round 0's balanced tree is routed and extracted. repair_timing -hold
+# Hold is mended from round 2 on, once the balanced tree is routed and extracted. repair_timing -hold
 # re-estimates every net it touches without the routed parasitics, so each endpoint under the floor gets, in
 # one pass, a chain of delay cells at its pin sized from its worst shortfall at SS, TT and FF.
 set hold_cells 0
 set cell_counts [dict create]
-if {$round > 0} {
+if {$round >= $balance_rounds} {
     # FF and SS delay in ps of each cell into 1.5 fF at 20 ps input slew, and its area in um2, from
     # scripts/delay_cell_table.tcl; SLVT is left out, since it would only leak more
     set delay_cells {
