@@ -196,12 +196,15 @@ if {$round < $balance_rounds} {
     puts $before_ports
 
     # Routing moves whole branches against each other, since the tree stage estimates every clock wire on M5.
-    # A branch with a sink before the 28 ps window that ends at the latest sink gets BUFx2 delay buffers at its
+    # A branch with a sink before the window that ends at the latest sink gets BUFx2 delay buffers at its
     # input, as many as keep its own latest sink inside that window at both corners. Its children are then
     # judged with that delay added, since a branch whose sinks spread wider than one step (a macro feed with
     # its SRAM leaves and deeper banks) keeps early children after it. A branch that takes no delay is split
-    # into its children the same way. A leaf is never split, so no register gets a stage of its own.
-    set width 28
+    # into its children the same way. A leaf is never split, so no register gets a stage of its own. The
+    # window is 28 ps in round 0 and 25 ps in round 1, whose routing is the last to touch the tree: routing
+    # round 1's delay buffers with a 28 ps window moved the latest sinks 1.2 ps later at SS and FF and left
+    # 30.2 ps of skew at FF.
+    set width [expr {$round == 0 ? 28 : 25}]
 
     # a BUFx2's delay into a light load is 19 ps at SS and 11 ps at FF; the steps allow for heavier loads
     set delay_step(slow) 23
