@@ -330,6 +330,17 @@ the next entry of its class can complete, and the ring is never held up. An
 assertion in the write assembler checks that a holding register is never
 loaded while its token is waiting or in flight, in every bench run.
 
+The macros' write-data pins therefore have no hold check, in either mode. A
+holding register never loads at an edge at which its macro writes, and a
+scan shift holds every write enable low, so the write data is steady at
+every edge that stores it. Address, chip enable and write enable keep their
+hold check, and the write data keeps its one-cycle setup. A formal proof on
+the RTL (formal_01) shows the write data steady at every edge with a write
+enable high, with both resets and ``scan_en`` free once the resets have
+first been released, for ring edges at least nine core cycles apart. With
+ring edges seven core cycles apart it fails, since a three-word policy frame
+then completes before the previous policy token has written.
+
 Resets
 ------
 
@@ -429,7 +440,8 @@ behind wrapper modules.
 
 ``scan_en`` holds every SRAM chip enable low and opens every clock gate, so
 a scan shift neither reads nor writes a table. The scan chains themselves
-are stitched after placement.
+are stitched after placement and ordered on the clock tree after the tree
+stage, so that consecutive flops share a leaf buffer wherever they can.
 
 Floorplan
 ---------

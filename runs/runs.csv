@@ -21,3 +21,6 @@ route_07,ECO rounds 0 to 2 on route_06's routed database (working build; round 1
 signoff_05,make signoff from a clean checkout of commit f3e4c8b with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal; clk skew 39.4 ps at SS,5.87,0.00,5.51,0,770,4591.9,51.5,signoff_05_06_trunk_candidates.rst
 signoff_06,make signoff from a clean checkout of commit 6e31c71 with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal; clk skew 29.5 ps at SS and hold 4.59 ps at FF,6.90,0.00,4.59,0,756,4597.7,51.5,signoff_05_06_trunk_candidates.rst
 signoff_07,release 1.1 (commit 66fe5da): make signoff from a clean checkout with --record; SIGNOFF OPEN with drc (tool rows) and the die area goal; clk skew 29.5 ps at SS and 28.5 ps at FF,6.90,0.00,5.51,0,756,4597.7,51.5,signoff_07_release_1_1.rst
+scan_order_01,scan order stage on release 1.1's tree database (no routing; placement estimates),7.03,0.00,-12.58,,,4504.7,,scan_order_01.rst
+eco_trial_01,64 delay cells routed into release 1.1's final database with the sign-off's DRC alone,5.43,0.00,,0,756,,,eco_trial_01_delay_cells.rst
+route_08,trial of the hold repair change through ECO round 3 (working build; rounds 1 to 3 run by hand),1.47,0.00,5.52,0,0,,,route_08_hold_repair_trial.rst

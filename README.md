@@ -122,12 +122,14 @@ The test command, which CI runs, is
 
 It runs the flow through global placement with the floorplan check, the
 sign-off command's lock, design, bench, coverage and mutant checks, the
-four-state simulation, and the sign-off command's early check on the placed
-database (about 11 minutes on 8 threads). `make signoff` rebuilds every
+four-state simulation, the formal proof that every SRAM's write data is
+steady at each edge where the macro writes (with the mutant that it must
+refute, `make formal`, about 2 minutes), and the sign-off command's early
+check on the placed database (about 11 minutes on 8 threads). `make signoff` rebuilds every
 result from a clean checkout to GDS and the hand-off views, then runs the
 whole sign-off and the project's own checks: scan shift, four-state, the
 SRAM pin markers of the DRC deck, the port timing of each Liberty view,
-SLVT share, floorplan, clock tree and the withdrawn shape. It takes about
+SLVT share, floorplan, clock taps, scan order, clock tree and the withdrawn shape. It takes about
 three hours on 8 threads. `make handoff` writes the hand-off
 views into `build/lairg_spd/handoff/`: GDS, LEF, Liberty and SPEF at SS,
 TT and FF (the Liberty counted from the block's pins, with the input
@@ -137,7 +139,7 @@ script (`doc/integration.rst`).
 
 Tools that the project needs, all installed on the build machine: the
 `signoff` command (the project's sign-off), Yosys with read_slang,
-OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, Tcl and Python 3,
+SymbiYosys with ABC, OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make, Tcl and Python 3,
 and the ASAP7 platform of OpenROAD-flow-scripts. `flow/setup_release.sh`
 copies the platform under `build/` without the withdrawn shape.
 
