@@ -183,7 +183,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$port_driver eq "NULL" || ![string match BUF* [[$port_driver getMaster] getName]]} {
         error "scan_out\[$chain\] is not driven by a buffer"
     }
-    lassign [scan_source [$port_driver findITerm A]] source end_pin
+    lassign [scan_source [$port_driver findITerm A]] source
+
+    # the scan_out path is taken over from its last cell that drives nothing else, so that a buffer which also
+    # drives logic stays on the old flop
+    set end_pin [$port_driver findITerm A]
+    while {1} {
+        set net [$end_pin getNet]
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [llength [$net getBTerms]] || [llength [$net getITerms]] != 2
+            || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set end_pin [$driver findITerm A]
+    }
     set members {}
     while {[llength $members] <= [llength $flops] && $source ne "" && [string match *dbInst $source]} {
         set members [linsert $members 0 $source]
@@ -196,6 +209,57 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend chain_starts [[[lindex $members 0] findITerm SI] getNet]
     lappend chain_ends $end_pin
 }
+
+# The source of every logic, flop and macro input other than a scan input or a clock, traced back through
+# buffers, before and after the order; a rewired buffer that also drives logic would show here and in no
+# other check before the sign-off's equivalence.
+proc functional_sources {} {
+    global block
+    set by_net [dict create]
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|HB|TAPCELL|FILLER|DECAP)} [$master getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $pin in {SI CLK clk} || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            set key [$net getName]
+            if {![dict exists $by_net $key]} {
+                set source none
+                for {set depth 0} {$depth < 64} {incr depth} {
+                    if {[llength [$net getBTerms]]} {
+                        set source "port [[lindex [$net getBTerms] 0] getName]"
+                        break
+                    }
+                    set driver NULL
+                    foreach candidate [$net getITerms] {
+                        if {[$candidate isOutputSignal]} {
+                            set driver $candidate
+                        }
+                    }
+                    if {$driver eq "NULL"} {
+                        break
+                    }
+                    set cell [$driver getInst]
+                    if {![regexp {^(BUF|HB)} [[$cell getMaster] getName]]} {
+                        set source "[$cell getName]/[[$driver getMTerm] getName]"
+                        break
+                    }
+                    set net [[$cell findITerm A] getNet]
+                }
+                dict set by_net $key $source
+            }
+            dict set sources "[$inst getName]/$pin" [dict get $by_net $key]
+        }
+    }
+    return $sources
+}
+set sources_before [functional_sources]
 
 # the nearest of some positions (a dict of key and x y) to a point
 proc nearest {positions x y} {
@@ -422,8 +486,19 @@ puts "buffers on scan hops of more than 10 um: $hop_buffers"
 global_connect
 detailed_placement
 
-# chain checks: one clock each, no chain ends on a first synchroniser stage, every flop once
+# chain checks: one clock each, no chain ends on a first synchroniser stage, every flop once, and no
+# functional input with a new source
 set faults {}
+set sources_after [functional_sources]
+set moved 0
+dict for {pin source} $sources_before {
+    if {![dict exists $sources_after $pin] || [dict get $sources_after $pin] ne $source} {
+        if {[incr moved] <= 10} {
+            lappend faults "$pin was driven from $source, now from [expr {[dict exists $sources_after $pin] ? [dict get $sources_after $pin] : "nothing"}]"
+        }
+    }
+}
+puts "functional inputs compared: [dict size $sources_before], with a new source: $moved"
 set seen [dict create]
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set members [lindex $chains $chain]
