@@ -8,7 +8,10 @@ plans, and the design's own hazards. A second review of the plan added rows
 S1 to S3. The clock structure that followed release 1.0 (a trunk with a tap
 in every logic channel and the clock gates at the taps) was reviewed the same
 way against the requirements, the plan and release 1.0's records, and added
-rows C1 to C6. Each row is a fault that was shown with a failing case, the fix
+rows C1 to C6. The change of hold repair and scan order after release 1.1
+was reviewed against the requirements, the plan, release 1.1's records and
+flow scripts, the write path's RTL and the kit's cell views, and added rows
+H1 to H3. Each row is a fault that was shown with a failing case, the fix
 that the specification now carries, and the bench run or flow run that
 covers it. Bench runs are named by their plusargs, and every one named here
 passes (runs/ gives the run).
@@ -122,3 +125,18 @@ passes (runs/ gives the run).
      - goal
      - Insertion lower than release 1.0's, with a floor derived from the pin's distance to the farthest sink. The pin moved to the middle rule channel, 355 um from the farthest sink, and the floor is about 225 ps at SS.
      - the derivation in the specification's clocking section, the insertion per corner (signoff_07)
+   * - H1
+     - Moving all hold repair into the routed ECO stage would give its first round some hundreds of endpoints where release 1.1's had 193 (3,369 of its 3,771 hold buffers came from the tree stage and global route), while the stage added one BUFx2 per endpoint per pass, four passes a round, and the make rule took the last round as final with endpoints still under the floor, so FF hold could end under +5.02 ps or under zero.
+     - serious
+     - The routed need of the earlier stages' hold cells is measured. Hold is mended at global route and on the routed extraction, no longer at the tree stage. The ECO stage gives each endpoint in one pass the delay that its shortfall needs, balances the tree in a round of its own before any hold repair, times setup at SS in both modes after every round, writes down the endpoints left under the floor and fails on any under zero.
+     - the baseline record of release 1.1 (baseline_01), the ECO rounds of the trial layout (route_08) and the hold slack per corner of the clean-checkout run signoff_08, which failed on a scan order fault and is not a release
+   * - H2
+     - 954 of release 1.1's 2,334 register-launched hold buffers sat at SRAM inputs, nearly all at write-data pins, which also caused the ECO stage's late misses, although the write data comes straight from holding registers that never load at an edge where their macro writes, and a scan shift holds every write enable low.
+     - serious
+     - No hold check from the holding registers to the write-data pins, in both modes, with its reason beside it in the constraints. Address, chip enable and write enable keep their 50 ps check.
+     - the formal proof on the RTL in CI, which fails on a mutant that loads the node holding register at its writing edge (formal_01), and the sign-off's exception check (signoff_08)
+   * - H3
+     - Delay cells cost more SS setup per ps of FF hold than BUFx2 (HB4xp67 RVT 52.6 ps at FF against 112.3 ps at SS, BUFx2 RVT 18.3 against 33.2, into 1.5 fF), so an endpoint with 100 ps of setup slack that needs 20 ps at FF keeps its setup with two BUFx2 but not with one RVT HB4 after the 5% derate, and both passed the ECO stage's fixed 40 ps setup guard.
+     - serious
+     - The cells of each endpoint's chain are chosen from its shortfall and its SS setup slack, fewest cells first and LVT before RVT, with the chain's derated SS delay and 5 ps as the guard. The delay cells were routed in a trial before wide use.
+     - the delay cell trial (eco_trial_01), setup at SS in func and shift after every ECO round (route_08) and the hold cells by type (signoff_08)

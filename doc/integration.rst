@@ -215,18 +215,6 @@ input fell to five ring cycles after it rose. A ring reset also loses the
 frames for the slices downstream that passed through in that window. The
 derivation is in the specification's Resets section.
 
-The SRAM write-data pins have no hold check from the node, rule and policy
-holding registers that drive them, in either mode. A holding register never
-loads at an edge at which its macro writes, and a scan shift holds every
-write enable low, so the write data is steady at every edge that stores it.
-Setup on the write data stays one cycle, and address, chip enable and write
-enable keep their 50 ps hold check. A formal proof on the RTL shows the
-write data steady at every edge with a write enable high (formal_01), with
-both resets and ``scan_en`` free, for ``ring_clk`` edges at least nine
-``clk`` cycles apart. The specified 100 MHz and 1.0 GHz give ten. With ring
-edges seven core cycles apart the proof fails on the policy table, so the
-exception holds for a ring clock of at most a ninth of the core clock.
-
 Scan
 ----
 

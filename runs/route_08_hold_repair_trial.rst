@@ -93,6 +93,32 @@ hold, +6.21 ps at FF, is above the floor. The ECO stage added 234 hold cells
 and 55 clock delay buffers, where release 1.1's added 402 hold buffers over
 four rounds.
 
+Hold cells
+----------
+
+``scripts/hold_cells.tcl`` read round 3's database with the ECO stage's own
+extraction at FF and the present ``func.sdc``:
+
+.. code-block:: text
+
+   class                                     cells endpoints   global    eco_2    eco_3
+   register to register, scan input (SI)        36        35       21       15        0
+   register to register, functional (D)        225       224       60      165        0
+   register to SRAM write data                   0         0        0        0        0
+   register to SRAM address                      3         3        0        3        0
+   register to SRAM write enable                 2         2        0        2        0
+   key_data to registers                      1186       304     1153       32        1
+   other inputs to registers                    62        37       46       13        3
+   total                                      1514               1280      230        4
+   register-launched                           266
+   port-launched                              1248
+
+The scan inputs fell from 1,157 cells to 36 and the SRAM inputs from 954 to
+5, with no write-data cell left. ``key_data`` fell from 1,359 cells to
+1,186, as global route mended it on the routing guides instead of the tree
+stage on placement estimates. The hold cells take 107.0 um2, against
+274.9 um2 in release 1.1 (baseline_01).
+
 Not run
 -------
 

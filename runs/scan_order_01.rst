@@ -1,5 +1,5 @@
 scan_order_01: the scan chains ordered on release 1.1's clock tree
-=================================================================
+==================================================================
 
 The scan stage stitches the 15 ``clk`` chains after placement, before the
 tree exists, as a serpentine through columns. Consecutive flops of a chain
@@ -153,3 +153,16 @@ stage order and their neighbours within the group, as in the scan stage. The
 equivalence checks hold ``scan_en`` at 0 and leave ``scan_in`` and
 ``scan_out`` uncompared. The order only rewires SI pins and the buffers that
 feed nothing else, so it should not affect them.
+
+Fault found later
+-----------------
+
+This record's checks did not compare the logic's connections before and
+after the order, and the stage had a fault that none of them saw. It took
+over each chain's ``scan_out`` path from the first pin behind the old last
+flop, which is a repair buffer's input where that buffer also drives logic,
+and so moved the buffer and its logic loads onto the new last flop. In
+signoff_08 this rewired two inputs of the ``fields_match`` cone and failed
+equivalence. The stage now takes the path over from its last cell that
+drives nothing else, and compares the source of every functional input
+before and after the order (signoff_08 gives the runs).

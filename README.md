@@ -42,6 +42,17 @@ The two hold buffer goals of release 1.1, the starting utilization, the
 thin hold margin and the untried three-lane setting are listed misses too.
 The RTL is frozen at commit 9f15eeb (`runs/rtl_freeze.rst`).
 
+The flow on main has changed since release 1.1: the SRAM write data has no
+hold check from its holding registers, the tree stage no longer mends hold,
+the scan chains are ordered on the clock tree, and the ECO stage mends hold
+with delay cells sized per endpoint. Its first clean-checkout run,
+`signoff_08` (commit 0a4b772, `runs/signoff_08_hold_repair_attempt.rst`),
+met every hold cell, area, skew and slack goal that it measured, but failed
+equivalence, gate-level simulation and the workload, because its scan order
+stage had rewired a buffer that also drives logic. The stage is fixed and
+checks its own rewiring since commit fcb8cb3, and no run of the fix has been
+made, so release 1.1 stays the release.
+
 The picture above is the routed layout of `signoff_07`, drawn by
 `scripts/layout_picture.tcl` without the supply grid.
 
@@ -67,30 +78,42 @@ The picture above is the routed layout of `signoff_07`, drawn by
 | west, east, north port budgets | 400, 450, 520 ps, 4.5 ns | constrained and met; least slack setup +90.2 ps at SS (`key_valid`), hold +6.0 ps at FF (`ring_in_data`) | signoff_07 | met (estimate) |
 | power | workload at 1 GHz | 109.8 mW, of which about 92 mW in the SRAMs; clock network 6.41 mW | signoff_07 | estimate |
 
-## Clock tree
+## Clock tree and hold repair
 
 `clk` enters at the south edge under the rule B channel and drives a
 buffered trunk along the middle of the core to a tap in every logic
-channel; each clock gate is cloned beside the tap of every channel that
+channel. Each clock gate is cloned beside the tap of every channel that
 holds its registers, and each SRAM gets a leaf buffer in the channel at its
 clock pin (`runs/cts_05_channel_trunk.rst`). After detailed routing, the
-ECO stage balances whole branches on the routed extraction at SS and FF: a
-branch with an early sink takes delay at its input while its latest sink
-stays in a 28 ps window, and its children are judged again after that
-(`runs/route_07_eco_rounds.rst`). Release 1.0 hung the clock gates on a
-tree of their own (`runs/clock_01_baseline.rst`).
+ECO stage balances whole branches on the routed extraction at SS and FF in
+two rounds of its own: a branch with an early sink takes delay at its input
+while its latest sink stays in a window of 28 ps, then of 25 ps on the
+first round's routed tree, and its children are judged again after that
+(`runs/route_08_hold_repair_trial.rst`).
 
-| figure | release 1.0 (signoff_04, clock_01) | release 1.1 (signoff_07) | goal |
+Hold is mended where the wires are known. The tree stage mends setup only,
+global route mends hold on its routing guides, and from the third ECO round
+on every endpoint under 5.5 ps at any corner, in either mode, gets in one
+pass a chain of BUFx2 or HB1xp67 to HB4xp67 delay cells sized from its
+shortfall, with the chain's derated SS delay held inside its setup slack.
+The scan chains are ordered on the tree after the tree stage, so that
+consecutive flops share a leaf buffer (`runs/scan_order_01.rst`), and the
+SRAM write data has no hold check from the holding registers that drive it,
+which a formal proof on the RTL covers (`runs/formal_01_write_data.rst`).
+`runs/baseline_01_release_1_1_hold.rst` measured release 1.1's hold cells
+before the change. The figures of `signoff_08` are those of a layout whose
+netlist failed equivalence, so they show the method, not a release.
+
+| figure | release 1.1 (signoff_07) | attempt, not a release (signoff_08) | goal |
 |---|---|---|---|
-| `clk` skew over every sink at SS, TT, FF | 83.3, 66.2, 59.4 ps | 29.5, 26.5, 28.5 ps | at most 30 ps at SS and FF: met |
-| `clk` insertion at SS | 349.3 to 432.6 ps | 315.0 to 344.5 ps | lower, floor about 225 ps: met |
-| hold buffers, register-launched | 4,314 | 2,334 | at most 2,157: missed, listed |
-| hold buffers, port paths | 1,294 | 1,437 | no more: missed, listed |
-| hold buffers, all | 5,608 | 3,771 | |
-| clock network power, workload at TT | 6.64 mW | 6.41 mW | no higher: met |
-| cell area | 4,731.9 um2 | 4,597.7 um2 | no higher: met |
-| hold slack at FF (TT, SS) | +5.02 ps (+4.60, +5.43) | +5.51 ps (+9.08, +14.84) | no lower at FF: met |
-| setup slack at SS, func and shift | +2.82 ps | +6.90 ps, +282.59 ps | not negative: met |
+| hold cells, register-launched | 2,334 | 266 | at most 2,157, half of release 1.0's 4,314 |
+| hold cells, port paths | 1,437 | 1,248 | at most release 1.0's 1,294 |
+| hold cells, all, and their area | 3,771, 274.9 um2 | 1,514, 107.0 um2 | lower area |
+| cell area | 4,597.7 um2 | 4,445.8 um2 | lower |
+| workload power, clock network power | 109.78 mW, 6.41 mW | not measured | no higher |
+| `clk` skew over every sink at SS, TT, FF | 29.5, 26.5, 28.5 ps | 28.0, 24.1, 29.0 ps | at most 30 ps at SS and FF |
+| hold slack at FF, TT, SS | +5.51, +9.08, +14.84 ps | +5.52, +9.72, +16.38 ps | at least +5.02 ps at every corner |
+| setup slack at SS, func and shift | +6.90, +282.59 ps | +1.47, +286.07 ps | not negative in either mode |
 
 ## Memory map
 
@@ -125,7 +148,7 @@ sign-off command's lock, design, bench, coverage and mutant checks, the
 four-state simulation, the formal proof that every SRAM's write data is
 steady at each edge where the macro writes (with the mutant that it must
 refute, `make formal`, about 2 minutes), and the sign-off command's early
-check on the placed database (about 11 minutes on 8 threads). `make signoff` rebuilds every
+check on the placed database (about 10 minutes on 8 threads). `make signoff` rebuilds every
 result from a clean checkout to GDS and the hand-off views, then runs the
 whole sign-off and the project's own checks: scan shift, four-state, the
 SRAM pin markers of the DRC deck, the port timing of each Liberty view,
