@@ -80,8 +80,20 @@ leaves, 69 across taps) and the same fan-in cone as the tree stage's:
    functional inputs compared: 52898, with a new source: 0
    SCAN ORDER PASS
 
-No layout of the fixed stage was routed, and equivalence, gate-level
-simulation and power were not run on one. The fix keeps the moved buffer on
+The sign-off command's equivalence checks were then run alone
+(``signoff run --only equiv,rtl``) in a clone of commit fcb8cb3, with the
+scan order stage's database standing in for the final one and the same
+synthesised netlist. The fixed stage's database passed both, and
+signoff_08's own scan order database failed as its final one had:
+
+.. code-block:: text
+
+   fixed order:      PASS  equiv        6 of 6 items passed, 30 s
+                     PASS  rtl          6 of 6 items passed, 42 s
+   signoff_08 order: FAIL  equiv        fail registers: 4 of 6550 registers' next states differ from the synthesised netlist: u_scanner.fields_match[0]_reg, ... [3]_reg
+
+No layout of the fixed stage was routed, and gate-level simulation and
+power were not run on one. The fix keeps the moved buffer on
 its own flop, which changes the routed layout a little, so the figures
 below are those of signoff_08's faulty layout.
 
@@ -179,8 +191,9 @@ since the sign-off command failed.
 Not run or not met
 ------------------
 
-- No layout with the fixed scan order was built or signed off, so no run of
-  this change passes equivalence, gate-level simulation, power or drop.
+- No layout with the fixed scan order was built or signed off. Its
+  equivalence was checked only on the scan order stage's database, and
+  gate-level simulation, power and drop were not run on it.
 - Workload power, clock network power and static drop of the new flow were
   not measured.
 - The clock figures by sink class (``scripts/clock_figures.tcl``) need the
