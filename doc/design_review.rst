@@ -134,7 +134,7 @@ passes (runs/ gives the run).
      - 954 of release 1.1's 2,334 register-launched hold buffers sat at SRAM inputs, nearly all at write-data pins, which also caused the ECO stage's late misses, although the write data comes straight from holding registers that never load at an edge where their macro writes, and a scan shift holds every write enable low.
      - serious
      - No hold check from the holding registers to the write-data pins, in both modes, with its reason beside it in the constraints. Address, chip enable and write enable keep their 50 ps check.
-     - the formal proof on the RTL in CI, which fails on a mutant that loads the node holding register at its writing edge (formal_01), and the sign-off's exception check (signoff_08)
+     - the formal proof on the RTL in CI (formal_01), each of whose five assertions fails on a mutant that loads its holding register at its writing edge (formal_02), and the sign-off's exception check (signoff_08)
    * - H3
      - Delay cells cost more SS setup per ps of FF hold than BUFx2 (HB4xp67 RVT 52.6 ps at FF against 112.3 ps at SS, BUFx2 RVT 18.3 against 33.2, into 1.5 fF), so an endpoint with 100 ps of setup slack that needs 20 ps at FF keeps its setup with two BUFx2 but not with one RVT HB4 after the 5% derate, and both passed the ECO stage's fixed 40 ps setup guard.
      - serious

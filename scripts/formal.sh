@@ -27,23 +27,42 @@ for task in $tasks; do
 done
 [ "$real_status" -eq 0 ] || status=1
 
-# the node holding register also loads at the edge where a bank writes, so the proof must fail
-mutant="$out/mutant_tree"
-rm -rf "$mutant"
-mkdir -p "$mutant"
-cp -r rtl formal "$mutant/"
-sed -i 's/^  assign node_load = complete & (frame_table <= TABLE_LAST_LEVEL);$/  assign node_load = (complete \& (frame_table <= TABLE_LAST_LEVEL)) | node_written;/' \
-    "$mutant/rtl/lairg_write_assembler.sv"
-cmp -s rtl/lairg_write_assembler.sv "$mutant/rtl/lairg_write_assembler.sv" && fail "mutant edit did not apply"
+# each holding register also loads at the edge where its token writes, so every task must fail on its mutant:
+# mutant name, tasks that must fail, the line that changes in lairg_write_assembler.sv and its replacement
+mutants=(
+    "node@node@  assign node_load = complete \& (frame_table <= TABLE_LAST_LEVEL);@  assign node_load = (complete \& (frame_table <= TABLE_LAST_LEVEL)) \| node_written;"
+    "rule@rule_a rule_b rule_c@  assign rule_load = complete \& (frame_table == TABLE_RULE);@  assign rule_load = (complete \& (frame_table == TABLE_RULE)) \| rule_written;"
+    "policy@policy@  assign policy_load = complete \& (frame_table == TABLE_POLICY);@  assign policy_load = (complete \& (frame_table == TABLE_POLICY)) \| policy_written;"
+)
+# the five mutant tasks run side by side, one solver each
+pids=()
+for entry in "${mutants[@]}"; do
+    IFS='@' read -r name mutant_tasks before after <<< "$entry"
+    tree="$out/mutant_${name}_tree"
+    rm -rf "$tree"
+    mkdir -p "$tree"
+    cp -r rtl formal "$tree/"
+    sed -i "s/^${before}\$/${after}/" "$tree/rtl/lairg_write_assembler.sv"
+    cmp -s rtl/lairg_write_assembler.sv "$tree/rtl/lairg_write_assembler.sv" && fail "mutant $name: edit did not apply"
+    # a counterexample can lie deep (rule_c's took 220 s of PDR, at step 477), so a mutant task gets 600 s
+    sed -i 's/^timeout 240$/timeout 600/' "$tree/formal/write_data_hold.sby"
+    grep -q '^timeout 600$' "$tree/formal/write_data_hold.sby" || fail "mutant $name: time limit edit did not apply"
+    (cd "$tree/formal" && sby -f -j 3 --prefix "$out/mutant_$name" write_data_hold.sby $mutant_tasks) \
+        > "$out/mutant_$name.log" 2>&1 &
+    pids+=($!)
+done
+wait "${pids[@]}"
+for entry in "${mutants[@]}"; do
+    IFS='@' read -r name mutant_tasks before after <<< "$entry"
+    for task in $mutant_tasks; do
+        grep -h "summary:   failed assertion\|DONE" "$out/mutant_$name.log" | grep "mutant_${name}_$task\]"
+        result=$(cat "$out/mutant_${name}_$task/status" 2>/dev/null | cut -d' ' -f1)
+        if [ "$result" != "FAIL" ] || [ ! -s "$out/mutant_${name}_$task/engine_0/trace.vcd" ]; then
+            echo "FORMAL FAIL: mutant $name, task $task ended ${result:-without a status}, not with a counterexample"
+            status=1
+        fi
+    done
+done
 
-(cd "$mutant/formal" && sby -f -d "$out/mutant_node" write_data_hold.sby node) > "$out/mutant.log" 2>&1
-mutant_status=$?
-grep -h "summary: counterexample trace\|summary:   failed assertion\|DONE" "$out/mutant.log"
-result=$(cat "$out/mutant_node/status" 2>/dev/null | cut -d' ' -f1)
-if [ "$mutant_status" -ne 2 ] || [ "$result" != "FAIL" ] || [ ! -s "$out/mutant_node/engine_0/trace.vcd" ]; then
-    echo "FORMAL FAIL: mutant ended ${result:-without a status}, not with a counterexample"
-    status=1
-fi
-
-[ "$status" -eq 0 ] && echo "FORMAL PASS: write data steady at every macro write, mutant refuted"
+[ "$status" -eq 0 ] && echo "FORMAL PASS: write data steady at every macro write, every task refuted on its mutant"
 exit $status
