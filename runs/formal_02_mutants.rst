@@ -24,8 +24,9 @@ edge where its token writes:
 The node mutant runs the ``node`` task, the rule mutant ``rule_a``,
 ``rule_b`` and ``rule_c``, and the policy mutant ``policy``, so every
 assertion of the proof has a mutant that it must refute. The five mutant
-tasks run side by side after the proof, each with a time limit of 600 s in
-its copy of the SBY file, since a rule C counterexample lies deep. The
+tasks run side by side after the proof, each with a time limit of 1200 s
+in its copy of the SBY file, since their counterexamples lie deep, and the
+proof's own limit is 480 s a task. The
 script fails when a proof task ends in anything but PASS, or a mutant task
 in anything but FAIL with a trace.
 
@@ -48,8 +49,13 @@ threads of the same machine, so the times are longer than on an idle one.
 The slowest mutant task, ``rule_c``, took 217 s. In a first version of the
 script, which ran the mutants one after another with the proof's 240 s
 limit, it took 220 s and found its counterexample at step 477, and the
-script took 9 min 15 s; PDR's depth and time vary from run to run, so the
-limit was raised for the mutants and they were put side by side.
+script took 9 min 15 s. PDR's depth and time vary from run to run, so the
+mutants were put side by side with a limit of their own.
+
+The CI command on a clean clone of commit aab0bd9, with a limit of 600 s
+for the mutants and the release run beside it, passed in 17 min 46 s. There
+the policy mutant found its counterexample at step 303 after 392 s, which
+is why the limits were raised to those above.
 
 The failure path was seen once: a copy of the script whose policy "mutant"
 ANDs ``policy_load`` with a constant 1, which changes nothing, ended

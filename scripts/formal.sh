@@ -44,9 +44,9 @@ for entry in "${mutants[@]}"; do
     cp -r rtl formal "$tree/"
     sed -i "s/^${before}\$/${after}/" "$tree/rtl/lairg_write_assembler.sv"
     cmp -s rtl/lairg_write_assembler.sv "$tree/rtl/lairg_write_assembler.sv" && fail "mutant $name: edit did not apply"
-    # a counterexample can lie deep (rule_c's took 220 s of PDR, at step 477), so a mutant task gets 600 s
-    sed -i 's/^timeout 240$/timeout 600/' "$tree/formal/write_data_hold.sby"
-    grep -q '^timeout 600$' "$tree/formal/write_data_hold.sby" || fail "mutant $name: time limit edit did not apply"
+    # a counterexample can lie deep, and one took 392 s of PDR on a loaded machine, so a mutant task gets 1200 s
+    sed -i 's/^timeout 480$/timeout 1200/' "$tree/formal/write_data_hold.sby"
+    grep -q '^timeout 1200$' "$tree/formal/write_data_hold.sby" || fail "mutant $name: time limit edit did not apply"
     (cd "$tree/formal" && sby -f -j 3 --prefix "$out/mutant_$name" write_data_hold.sby $mutant_tasks) \
         > "$out/mutant_$name.log" 2>&1 &
     pids+=($!)
