@@ -87,10 +87,6 @@ edge, from the south-west corner.
                                                                                           channel
    ======  =================================================  =====  ===================  ==============================
 
-Release 1.0 (commit d55949d) had ``clk`` in the gap at x = 97.21 um.
-Release 1.1 moved it under the rule B channel, where the clock trunk rises,
-and ``rst_n`` stayed in the gap at x = 93.13 um.
-
 The west pins are about 0.52 um apart, so the parser's key pins must meet
 them one for one at the abutting edge. ``ring_node_id`` is a strap that
 gives each slice its own ring address. It must be stable before
@@ -199,21 +195,14 @@ figures less that driver's delay, given under Port timing; a chip clock
 whose transition at the pin differs from the one stated beside the views
 moves the first tree stage a little.
 
-``rst_n`` enters at the south edge beside ``clk`` and ``ring_rst_n`` at the
-north edge beside ``ring_clk``. Both are active low and asserted
-asynchronously, and each is synchronised into its own domain. Every
+``rst_n`` enters at the south edge in the gap west of the rule columns, and
+``ring_rst_n`` at the north edge beside ``ring_clk``. Both are active low
+and asserted asynchronously, and each is synchronised into its own domain. Every
 flip-flop resets synchronously, so each clock must run while its reset is
 low. Each reset input must stay low for at least 40 ns, four ring cycles.
-``key_ready`` is low from the second stage of the core's reset
-synchroniser until the pipeline is released, and the first key can be
-accepted at the edge after ``key_ready`` is first seen high.
-
-Neither reset clears a table, and software can't see which entries a reset
-lost. After either reset it must rewrite every frame for the slice that had
-a word on ``ring_in`` at a ring edge from five ring cycles before the reset
-input fell to five ring cycles after it rose. A ring reset also loses the
-frames for the slices downstream that passed through in that window. The
-derivation is in the specification's Resets section.
+Neither reset clears a table. What leaves and what is accepted around a
+reset, power-up, and the frames that software must rewrite after a reset
+are given in the Lairg-SPD interface, Resets.
 
 Scan
 ----
@@ -234,10 +223,11 @@ No chain mixes clocks or ends on the first stage of a synchroniser.
 To shift, the tester holds ``scan_en`` high, holds the functional inputs
 steady and runs both clocks at 100 MHz. A full load takes 432 shift cycles.
 ``scan_en`` holds every SRAM chip enable low and opens every clock gate, so
-a shift reads and writes no table and every flop is clocked. The scan flops
-drive their chains from an inverting output, so the bit seen at
-``scan_out`` may be the inverse of the bit shifted in, as the chain's
-netlist gives it. The functional outputs carry no meaning while
+a shift reads and writes no SRAM table and every flop is clocked, the root
+table's included. What must follow a shift is given in the Lairg-SPD
+interface, Scan. The scan flops drive their chains from an inverting
+output, so the bit seen at ``scan_out`` may be the inverse of the bit
+shifted in, as the chain's netlist gives it. The functional outputs carry no meaning while
 ``scan_en`` is high. In signoff_07 the shift simulation of the routed
 netlist passed through all 16 chains.
 

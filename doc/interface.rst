@@ -53,8 +53,10 @@ that edge only, so the parser may change or withdraw an offered key while
 * in the cycle after a key is accepted,
 * in the cycle in which a write token takes a slot, and in the cycle after
   it (see the specification's Table writes),
-* while the core is in reset, from the second stage of the reset
-  synchroniser until the pipeline is released.
+* while the core is in reset, from the third core edge that samples
+  ``rst_n`` low until the fourth that samples it high (see Resets),
+
+and it is high in every other cycle.
 
 With ``key_valid`` held high and no table writes, a key is accepted every
 second cycle, 500 million lookups a second.
@@ -78,9 +80,9 @@ must not be read.
    55       1       hit flag
    =======  ======  =================================================
 
-A key whose result is due more than two core cycles after ``rst_n`` falls
-gives no result, however close to its result it was. A result due earlier
-may still leave, and is then correct.
+A result due at or before the third core edge that samples ``rst_n`` low
+still leaves and is correct. No later result leaves, so none that is due
+more than three core cycles after ``rst_n`` falls.
 
 Ring
 ----
@@ -173,8 +175,9 @@ Resets
    ==============  ==========  =======================================================
    reset           minimum     effect
    ==============  ==========  =======================================================
-   ``rst_n``       40 ns       ends every lookup in flight without a result, holds
-                               ``key_ready`` low, loses every entry not yet written;
+   ``rst_n``       40 ns       ends the lookups in flight without a result, but for
+                               those given under Result port, holds ``key_ready``
+                               low, loses every entry not yet written;
                                the ring side keeps forwarding and hands over nothing
                                for this slice until the first header after the reset
    ``ring_rst_n``  40 ns       silences ``ring_out`` until the next header arrives
@@ -184,27 +187,38 @@ Resets
    ==============  ==========  =======================================================
 
 Each clock must run while its reset is low, since every flip-flop resets
-synchronously. Neither reset clears a table.
+synchronously. Neither clock stops in functional mode. At power-up both
+resets are applied, each for at least 40 ns with its clock running, in any
+order or overlap. Neither reset clears a table.
 
-After either reset, software must rewrite every frame for this slice that
-had a word on ``ring_in`` at a ring edge from five ring cycles before the
-reset input fell to five ring cycles after it rose. A ring reset also loses
-the frames for downstream slices that were passing through in that window.
-The derivation is in the specification's Resets section.
+``key_ready`` rises at the fourth core edge that samples ``rst_n`` high, so
+the first key can be accepted at the fifth.
 
-A key offered in the first cycle after ``rst_n`` is released is not
-accepted: ``key_ready`` rises only after the internal reset ends, and the
-first key can be accepted at the edge after ``key_ready`` is first seen high.
+``ring_out`` still forwards the words sampled at the first two ring edges
+that see ``ring_rst_n`` low, and none after. The first header forwarded is
+one sampled at the third ring edge that sees ``ring_rst_n`` high, or later.
+Headers sampled at the first two are dropped.
+
+The rewrite window of a reset runs from the fifth ring edge before the reset
+input falls to the fifth ring edge after it rises. It is counted in ring
+edges, since ring periods run from 9.7 to 10.3 ns. After either reset,
+software must rewrite every frame for this slice that is not wholly before
+or wholly after the window, that is, every frame with a word in the window
+and every frame that began before it and ended after it. After a ring
+reset, the same holds for the frames for downstream slices. The derivation
+is in the specification's Resets section.
 
 Scan
 ----
 
 In ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz. Every
 SRAM chip enable is held low and every clock gate is open, so a shift reads
-and writes no table. Chains 0 to 14 are on ``clk`` and chain 15 on
-``ring_clk``. The scan flops have an inverting output, so the bit at
-``scan_out`` may be the inverse of the bit shifted in, as the chain's
-netlist gives it.
+and writes no SRAM table, but it overwrites every flip-flop, the root table
+included. After a shift, both resets must be applied and all 16 root
+entries written again before keys are sent. Chains 0 to 14 are on ``clk``
+and chain 15 on ``ring_clk``. The scan flops have an inverting output, so
+the bit at ``scan_out`` may be the inverse of the bit shifted in, as the
+chain's netlist gives it.
 
 The targets give no budget for the scan ports. In ``shift`` mode each
 ``scan_in`` and ``scan_out`` has 5 ns outside the block, half the shift

@@ -355,7 +355,7 @@ Core reset
 
 A core reset ends every lookup in flight without a result once the third
 stage of the reset synchroniser asserts, two to three core cycles after
-``rst_n`` falls. A result due before that edge still leaves. After it,
+``rst_n`` falls. A result due at that edge or before still leaves. After it,
 ``result_valid`` stays low until a key accepted after the reset reaches the
 result register. ``key_ready`` is cleared from the second stage of the
 three-stage reset synchroniser, one cycle before the pipeline is cleared
@@ -396,18 +396,19 @@ domain's two-stage synchroniser at least two ring edges with the internal
 reset asserted, and the core clears its pipeline in the first core edge
 after its third stage asserts.
 
-Software can't see which entries a reset lost. It must rewrite every frame
-for this slice that had a word on ``ring_in`` at a ring edge from five ring
-cycles before the reset input falls to five ring cycles after it rises.
-Frames wholly outside that window are written normally. The figures come
-from the longest path of a word into a table: the ring register, the
+Software can't see which entries a reset lost, so it rewrites the frames
+that the Lairg-SPD interface names under Resets, against the rewrite window
+given there. Frames that end before the window or begin after it are
+written normally. The five ring edges at each end of the window come from
+the longest path of a word into a table: the ring register, the
 holding register and request (one ring cycle), the synchroniser and capture
 (five core cycles), the slot and token (23 core cycles), 4 ring cycles in
 all, and on the other side from the other domain's synchroniser, which sees
-the reset end up to four ring cycles after the input rises. The fifth cycle
+the reset end up to four ring cycles after the input rises. The fifth edge
 is margin for a metastable first stage. A ring reset also loses every frame
 for any slice that had a word in this slice's input register while it was
-reset, so the same window applies to the slices downstream.
+reset, so the same window, read the same way, applies to the slices
+downstream.
 
 Microarchitecture
 -----------------
@@ -439,7 +440,8 @@ behind wrapper modules.
    ==========================  ==============================================
 
 ``scan_en`` holds every SRAM chip enable low and opens every clock gate, so
-a scan shift neither reads nor writes a table. The scan chains themselves
+a scan shift neither reads nor writes an SRAM table. What must follow a
+shift is given in the Lairg-SPD interface, Scan. The scan chains themselves
 are stitched after placement and ordered on the clock tree after the tree
 stage, so that consecutive flops share a leaf buffer wherever they can.
 
