@@ -50,8 +50,14 @@ with delay cells sized per endpoint. Its first clean-checkout run,
 met every hold cell, area, skew and slack goal that it measured, but failed
 equivalence, gate-level simulation and the workload, because its scan order
 stage had rewired a buffer that also drives logic. The stage is fixed and
-checks its own rewiring since commit fcb8cb3, and no run of the fix has been
-made, so release 1.1 stays the release.
+checks its own rewiring since commit fcb8cb3. The second run, `signoff_09`
+(commit 9804dc1, `runs/signoff_09_hold_repair_attempt.rst`), passed
+equivalence, gate-level simulation, power and drop, but failed setup at SS
+by 6.54 ps on two endpoints: the ECO stage's second balance round delayed
+the key port registers' branch with no guard for the setup paths that start
+there, and no later round mends setup (`eco_balance_setup` in
+`signoff/pending`). Release 1.1 stays the release, and a `make signoff` of
+main fails on that setup miss until the flow is fixed.
 
 The picture above is the routed layout of `signoff_07`, drawn by
 `scripts/layout_picture.tcl` without the supply grid.
@@ -102,18 +108,20 @@ SRAM write data has no hold check from the holding registers that drive it,
 which a formal proof on the RTL covers (`runs/formal_01_write_data.rst`).
 `runs/baseline_01_release_1_1_hold.rst` measured release 1.1's hold cells
 before the change. The figures of `signoff_08` are those of a layout whose
-netlist failed equivalence, so they show the method, not a release.
+netlist failed equivalence, and those of `signoff_09` of a layout that
+misses setup, so they show the method, not a release.
 
-| figure | release 1.1 (signoff_07) | attempt, not a release (signoff_08) | goal |
-|---|---|---|---|
-| hold cells, register-launched | 2,334 | 266 | at most 2,157, half of release 1.0's 4,314 |
-| hold cells, port paths | 1,437 | 1,248 | at most release 1.0's 1,294 |
-| hold cells, all, and their area | 3,771, 274.9 um2 | 1,514, 107.0 um2 | lower area |
-| cell area | 4,597.7 um2 | 4,445.8 um2 | lower |
-| workload power, clock network power | 109.78 mW, 6.41 mW | not measured | no higher |
-| `clk` skew over every sink at SS, TT, FF | 29.5, 26.5, 28.5 ps | 28.0, 24.1, 29.0 ps | at most 30 ps at SS and FF |
-| hold slack at FF, TT, SS | +5.51, +9.08, +14.84 ps | +5.52, +9.72, +16.38 ps | at least +5.02 ps at every corner |
-| setup slack at SS, func and shift | +6.90, +282.59 ps | +1.47, +286.07 ps | not negative in either mode |
+| figure | release 1.1 (signoff_07) | attempt (signoff_08) | attempt (signoff_09) | goal |
+|---|---|---|---|---|
+| hold cells, register-launched | 2,334 | 266 | 252 | at most 2,157, half of release 1.0's 4,314 |
+| hold cells, port paths | 1,437 | 1,248 | 1,245 | at most release 1.0's 1,294 |
+| hold cells, all, and their area | 3,771, 274.9 um2 | 1,514, 107.0 um2 | 1,497, 106.0 um2 | lower area |
+| cell area | 4,597.7 um2 | 4,445.8 um2 | 4,444.2 um2 | lower |
+| workload power, clock network power | 109.78 mW, 6.41 mW | not measured | 109.68 mW, 6.44 mW | no higher |
+| `clk` skew over every sink at SS, TT, FF | 29.5, 26.5, 28.5 ps | 28.0, 24.1, 29.0 ps | 28.4, 21.1, 25.4 ps | at most 30 ps at SS and FF |
+| hold slack at FF, TT, SS | +5.51, +9.08, +14.84 ps | +5.52, +9.72, +16.38 ps | +5.51, +11.20, +16.81 ps | at least +5.02 ps at every corner |
+| setup slack at SS, func and shift | +6.90, +282.59 ps | +1.47, +286.07 ps | -6.54, +289.63 ps | not negative in either mode |
+| sign-off verdict | SIGNOFF OPEN (drc, goals) | SIGNOFF FAIL (equiv, rtl, gatesim, power, ir) | SIGNOFF FAIL (slack) | |
 
 ## Memory map
 
