@@ -197,9 +197,10 @@ moves the first tree stage a little.
 
 ``rst_n`` enters at the south edge in the gap west of the rule columns, and
 ``ring_rst_n`` at the north edge beside ``ring_clk``. Both are active low
-and asserted asynchronously, and each is synchronised into its own domain. Every
-flip-flop resets synchronously, so each clock must run while its reset is
-low. Each reset input must stay low for at least 40 ns, four ring cycles.
+and asserted asynchronously, and each is synchronised into its own domain.
+Every flip-flop resets synchronously, so each clock must run while its
+reset is low. Each reset input must stay low for at least 40 ns, four ring
+cycles.
 Neither reset clears a table. What leaves and what is accepted around a
 reset, power-up, and the frames that software must rewrite after a reset
 are given in the Lairg-SPD interface, Resets.
