@@ -157,7 +157,7 @@ four-state simulation, the formal proof that every SRAM's write data is
 steady at each edge where the macro writes (with a mutant for each holding
 register that each of its five assertions must refute, `make formal`, about
 6 minutes), and the sign-off command's early check on the placed database
-(about 14 minutes on 8 threads). `make signoff` rebuilds every
+(14 to 16 minutes on 8 threads). `make signoff` rebuilds every
 result from a clean checkout to GDS and the hand-off views, then runs the
 whole sign-off and the project's own checks: scan shift, four-state, the
 SRAM pin markers of the DRC deck, the port timing of each Liberty view,
