@@ -95,6 +95,24 @@ if {$round < $balance_rounds} {
         puts "eco: [llength $upsized] clock buffers upsized"
     }
 
+    # Setup slack of the paths that each clk sink launches, read with the derates on before the balance takes
+    # them off. A delay buffer ahead of a branch makes every path launched below it later by its derated delay.
+    set launch_slack [dict create]
+    foreach pin [all_registers -clock_pins -clock clk] {
+        set worst 1e9
+        foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {$slack eq "INF"} {
+                continue
+            }
+            if {![string is double -strict $slack]} {
+                error "[get_full_name $output]: setup slack '$slack' unparsed"
+            }
+            set worst [expr {min($worst, $slack)}]
+        }
+        dict set launch_slack [get_full_name $pin] $worst
+    }
+
     # clk sink balance: every clk sink is measured without derates, as the clock tree check measures it
     set derates [regexp -all -inline -line {^set_timing_derate .*$} [exec cat $::env(SDC_FUNC)]]
     if {[llength $derates] == 0} {
@@ -209,6 +227,10 @@ if {$round < $balance_rounds} {
     # a BUFx2's delay into a light load is 19 ps at SS and 11 ps at FF; the steps allow for heavier loads
     set delay_step(slow) 23
     set delay_step(fast) 13
+
+    # A branch takes no more delay buffers than the setup slack of the paths it launches allows, with the 5%
+    # late derate and 5 ps to spare, since the new buffers' nets are timed on estimates until they are routed.
+    set setup_spare 5
     foreach scene {slow fast} {
         set top($scene) [tcl::mathfunc::max {*}[lmap {name times} $arrivals {dict get $times $scene}]]
     }
@@ -252,7 +274,7 @@ if {$round < $balance_rounds} {
 
     set delay_buffers 0
     proc balance {inst} {
-        global arrivals top width delay_step delay_buffers block round
+        global arrivals top width delay_step delay_buffers block round launch_slack setup_spare
         lassign [below $inst] sinks nodes
         if {[llength $sinks] == 0} {
             return
@@ -269,6 +291,16 @@ if {$round < $balance_rounds} {
         while {$count < 3 && $latest(slow) + ($count + 1) * $delay_step(slow) <= $top(slow)
                && $latest(fast) + ($count + 1) * $delay_step(fast) <= $top(fast)} {
             incr count
+        }
+        set slack [tcl::mathfunc::min {*}[lmap name $sinks {dict get $launch_slack $name}]]
+        set allowed $count
+        while {$allowed > 0 && $slack - 1.05 * $allowed * $delay_step(slow) < $setup_spare} {
+            incr allowed -1
+        }
+        if {$allowed < $count} {
+            puts [format "eco: %s takes %d of %d delay buffers, launch setup slack %.1f ps" [$inst getName] $allowed \
+                      $count $slack]
+            set count $allowed
         }
         if {$count > 0} {
             set pin [clock_input $inst]
@@ -289,6 +321,7 @@ if {$round < $balance_rounds} {
                 foreach scene {slow fast} {
                     dict set arrivals $name $scene [expr {[dict get $arrivals $name $scene] + $count * $delay_step($scene)}]
                 }
+                dict set launch_slack $name [expr {[dict get $launch_slack $name] - 1.05 * $count * $delay_step(slow)}]
             }
             puts [format "eco: %d delay buffers ahead of %s, %d sinks from slow %.1f to %.1f, fast %.1f to %.1f ps" $count \
                       [$inst getName] [llength $sinks] $earliest(slow) $latest(slow) $earliest(fast) $latest(fast)]
@@ -314,9 +347,16 @@ if {$round < $balance_rounds} {
         eval $line
     }
 
-    if {[sta::worst_slack_scene slow max] < 0} {
-        repair_timing -setup -setup_margin 0 -max_passes 5 -verbose
+    # the new buffers' nets have no parasitics yet, so setup is mended with the same 5 ps to spare
+    if {[sta::worst_slack_scene slow max] < $setup_spare * 1e-12} {
+        repair_timing -setup -setup_margin $setup_spare -max_passes 5 -verbose
     }
+}
+
+# A hold round starts from the routed extraction, so a setup miss that routing left at SS is mended here first,
+# before the hold cells take their share of each endpoint's setup slack.
+if {$round >= $balance_rounds && [sta::worst_slack_scene slow max] < 0} {
+    repair_timing -setup -setup_margin 5 -max_passes 5 -verbose
 }
 
 # Hold is mended from round 2 on, once the balanced tree is routed and extracted. repair_timing -hold
