@@ -150,8 +150,9 @@ $(STAMP_DIR)/final: FORCE $(BUILD_DIR)/6_2_route.odb
 
 # ECO rounds on the routed database, each a session of its own, then timed one corner a session as the sign-off
 # times them, at SS, TT and FF in both modes. Round 0 repairs slew and clock pins, rounds 0 and 1 balance the
-# tree and repair setup, and hold is mended from round 2 on the tree that is routed, until no endpoint is under
-# its floor. A round's own routing can leave a new endpoint under the floor beside the pins it buffered, so up to
+# tree within the setup slack of the paths it delays and repair setup, and hold is mended from round 2 on the
+# tree that is routed, once any setup miss that routing left is mended, until no endpoint is under its floor.
+# A round's own routing can leave a new endpoint under the floor beside the pins it buffered, so up to
 # four hold rounds run. The endpoints that the last round leaves under the floor are written down, and one under
 # zero stops the stage.
 $(BUILD_DIR)/6_final.odb: $(STAMP_DIR)/final

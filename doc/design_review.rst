@@ -128,8 +128,8 @@ passes (runs/ gives the run).
    * - H1
      - Moving all hold repair into the routed ECO stage would give its first round some hundreds of endpoints where release 1.1's had 193 (3,369 of its 3,771 hold buffers came from the tree stage and global route), while the stage added one BUFx2 per endpoint per pass, four passes a round, and the make rule took the last round as final with endpoints still under the floor, so FF hold could end under +5.02 ps or under zero.
      - serious
-     - The routed need of the earlier stages' hold cells is measured. Hold is mended at global route and on the routed extraction, no longer at the tree stage. The ECO stage gives each endpoint in one pass the delay that its shortfall needs, balances the tree in a round of its own before any hold repair, times setup at SS in both modes after every round, writes down the endpoints left under the floor and fails on any under zero.
-     - the baseline record of release 1.1 (baseline_01), the ECO rounds of the trial layout (route_08) and the hold slack per corner of the clean-checkout runs signoff_08, which failed on a scan order fault, and signoff_09, which met hold at every corner but missed setup at SS after the ECO stage's second balance round; neither is a release
+     - The routed need of the earlier stages' hold cells is measured. Hold is mended at global route and on the routed extraction, no longer at the tree stage. The ECO stage gives each endpoint in one pass the delay that its shortfall needs, balances the tree in a round of its own before any hold repair, within the setup slack of the paths that each delayed branch launches, times setup at SS in both modes after every round, writes down the endpoints left under the floor and fails on any under zero.
+     - the baseline record of release 1.1 (baseline_01), the ECO rounds of the trial layout (route_08) and the hold and setup slack per corner of main's sign-off run signoff_10 (+5.51 ps of hold at FF, +8.25 ps of setup at SS), which is not a release
    * - H2
      - 954 of release 1.1's 2,334 register-launched hold buffers sat at SRAM inputs, nearly all at write-data pins, which also caused the ECO stage's late misses, although the write data comes straight from holding registers that never load at an edge where their macro writes, and a scan shift holds every write enable low.
      - serious

@@ -26,3 +26,4 @@ eco_trial_01,64 delay cells routed into release 1.1's final database with the si
 route_08,trial of the hold repair change through ECO round 3 (working build; rounds 1 to 3 run by hand),1.47,0.00,5.52,0,0,,,route_08_hold_repair_trial.rst
 signoff_08,make signoff from a clean checkout of commit 0a4b772 with --record; SIGNOFF FAIL on gatesim equiv rtl power and ir from a scan order fault (fixed in fcb8cb3); drc (tool rows) and die area open,1.47,0.00,5.52,0,772,4445.8,51.2,signoff_08_hold_repair_attempt.rst
 signoff_09,make signoff from a clean checkout of commit 9804dc1 with --record; SIGNOFF FAIL on slack (setup at SS in func -6.54 ps from the ECO balance round 1); equiv rtl gatesim power and ir pass; drc (tool rows) and die area open,-6.54,-6.93,5.51,0,772,4444.2,51.2,signoff_09_hold_repair_attempt.rst
+signoff_10,make signoff with --record in a clone with an empty build (stages to detailed route from cd8bf6d; ECO stage on from 72f7556); SIGNOFF OPEN on drc (tool rows) and die area,8.25,0.00,5.51,0,772,4443.5,51.2,signoff_10_balance_setup_guard.rst

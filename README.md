@@ -18,8 +18,7 @@ Figures are from the run named in each row (records in `runs/`).
 Release 1.1 is commit 66fe5da, and `signoff_07` is its release run: one
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with
 an empty `build/` and an empty home folder, which took 2 h 32 min
-(`runs/signoff_07_release_1_1.rst`). `runs/signoff.csv` holds the figures
-that it recorded. Release 1.1 changes only the `clk` tree and the ECO
+(`runs/signoff_07_release_1_1.rst`). Release 1.1 changes only the `clk` tree and the ECO
 stage; the RTL, the testbench, the port budgets and the function are those
 of release 1.0, whose release run was `signoff_04`
 (`runs/signoff_04_release_1_0.rst`). `signoff_05` and `signoff_06` are
@@ -44,20 +43,13 @@ The RTL is frozen at commit 9f15eeb (`runs/rtl_freeze.rst`).
 
 The flow on main has changed since release 1.1: the SRAM write data has no
 hold check from its holding registers, the tree stage no longer mends hold,
-the scan chains are ordered on the clock tree, and the ECO stage mends hold
-with delay cells sized per endpoint. Its first clean-checkout run,
-`signoff_08` (commit 0a4b772, `runs/signoff_08_hold_repair_attempt.rst`),
-met every hold cell, area, skew and slack goal that it measured, but failed
-equivalence, gate-level simulation and the workload, because its scan order
-stage had rewired a buffer that also drives logic. The stage is fixed and
-checks its own rewiring since commit fcb8cb3. The second run, `signoff_09`
-(commit 9804dc1, `runs/signoff_09_hold_repair_attempt.rst`), passed
-equivalence, gate-level simulation, power and drop, but failed setup at SS
-by 6.54 ps on two endpoints: the ECO stage's second balance round delayed
-the key port registers' branch with no guard for the setup paths that start
-there, and no later round mends setup (`eco_balance_setup` in
-`signoff/pending`). Release 1.1 stays the release, and a `make signoff` of
-main fails on that setup miss until the flow is fixed.
+the scan chains are ordered on the clock tree, and the ECO stage balances
+the tree within the setup slack of the paths it delays and mends hold with
+delay cells sized per endpoint. Its sign-off run, `signoff_10` (commit
+72f7556, `runs/signoff_10_balance_setup_guard.rst`), ends SIGNOFF OPEN on
+the same two listed items as release 1.1, with setup at SS +8.25 ps and
+hold at FF +5.51 ps, and `runs/signoff.csv` holds the figures that it
+recorded. Main is not a release, and release 1.1 stays the release.
 
 The picture above is the routed layout of `signoff_07`, drawn by
 `scripts/layout_picture.tcl` without the supply grid.
@@ -95,7 +87,10 @@ ECO stage balances whole branches on the routed extraction at SS and FF in
 two rounds of its own: a branch with an early sink takes delay at its input
 while its latest sink stays in a window of 28 ps, then of 25 ps on the
 first round's routed tree, and its children are judged again after that
-(`runs/route_08_hold_repair_trial.rst`).
+(`runs/route_08_hold_repair_trial.rst`). A branch takes no more delay than
+the setup slack at SS of the paths that start below it allows, with the 5%
+derate and 5 ps to spare, and every hold round first mends setup at SS on
+the routed extraction if it is negative.
 
 Hold is mended where the wires are known. The tree stage mends setup only,
 global route mends hold on its routing guides, and from the third ECO round
@@ -107,21 +102,23 @@ consecutive flops share a leaf buffer (`runs/scan_order_01.rst`), and the
 SRAM write data has no hold check from the holding registers that drive it,
 which a formal proof on the RTL covers (`runs/formal_01_write_data.rst`).
 `runs/baseline_01_release_1_1_hold.rst` measured release 1.1's hold cells
-before the change. The figures of `signoff_08` are those of a layout whose
-netlist failed equivalence, and those of `signoff_09` of a layout that
-misses setup, so they show the method, not a release.
+before the change. Main's figures are those of `signoff_10`, which is not a
+release.
 
-| figure | release 1.1 (signoff_07) | attempt (signoff_08) | attempt (signoff_09) | goal |
-|---|---|---|---|---|
-| hold cells, register-launched | 2,334 | 266 | 252 | at most 2,157, half of release 1.0's 4,314 |
-| hold cells, port paths | 1,437 | 1,248 | 1,245 | at most release 1.0's 1,294 |
-| hold cells, all, and their area | 3,771, 274.9 um2 | 1,514, 107.0 um2 | 1,497, 106.0 um2 | lower area |
-| cell area | 4,597.7 um2 | 4,445.8 um2 | 4,444.2 um2 | lower |
-| workload power, clock network power | 109.78 mW, 6.41 mW | not measured | 109.68 mW, 6.44 mW | no higher |
-| `clk` skew over every sink at SS, TT, FF | 29.5, 26.5, 28.5 ps | 28.0, 24.1, 29.0 ps | 28.4, 21.1, 25.4 ps | at most 30 ps at SS and FF |
-| hold slack at FF, TT, SS | +5.51, +9.08, +14.84 ps | +5.52, +9.72, +16.38 ps | +5.51, +11.20, +16.81 ps | at least +5.02 ps at every corner |
-| setup slack at SS, func and shift | +6.90, +282.59 ps | +1.47, +286.07 ps | -6.54, +289.63 ps | not negative in either mode |
-| sign-off verdict | SIGNOFF OPEN (drc, goals) | SIGNOFF FAIL (equiv, rtl, gatesim, power, ir) | SIGNOFF FAIL (slack) | |
+| figure | release 1.1 (signoff_07) | main (signoff_10) | goal |
+|---|---|---|---|
+| hold cells, register-launched | 2,334 | 248 | at most 2,157, half of release 1.0's 4,314 |
+| hold cells, port paths | 1,437 | 1,237 | at most release 1.0's 1,294 |
+| hold cells, all, and their area | 3,771, 274.9 um2 | 1,485, 105.3 um2 | lower area |
+| cell area | 4,597.7 um2 | 4,443.5 um2 | lower |
+| workload power, clock network power | 109.78 mW, 6.41 mW | 109.68 mW, 6.44 mW | no higher |
+| `clk` skew over every sink at SS, TT, FF | 29.5, 26.5, 28.5 ps | 28.7, 21.8, 25.5 ps | at most 30 ps at SS and FF |
+| hold slack at FF, TT, SS | +5.51, +9.08, +14.84 ps | +5.51, +6.37, +9.47 ps | at least +5.02 ps at every corner |
+| setup slack at SS, func and shift | +6.90, +282.59 ps | +8.25, +289.63 ps | not negative in either mode |
+| sign-off verdict | SIGNOFF OPEN (drc, goals) | SIGNOFF OPEN (drc, goals) | |
+
+Main misses one of these goals: its clock network power is 0.03 mW above
+release 1.1's.
 
 ## Memory map
 
