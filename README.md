@@ -18,9 +18,9 @@ Figures are from the run named in each row (records in `runs/`).
 Release 1.1 is commit 66fe5da, and `signoff_07` is its release run: one
 `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with
 an empty `build/` and an empty home folder, which took 2 h 32 min
-(`runs/signoff_07_release_1_1.rst`). Release 1.1 changes only the `clk` tree and the ECO
-stage; the RTL, the testbench, the port budgets and the function are those
-of release 1.0, whose release run was `signoff_04`
+(`runs/signoff_07_release_1_1.rst`). Release 1.1 changes only the `clk`
+tree and the ECO stage; the RTL, the testbench, the port budgets and the
+function are those of release 1.0, whose release run was `signoff_04`
 (`runs/signoff_04_release_1_0.rst`). `signoff_05` and `signoff_06` are
 earlier clean-checkout runs of the new tree, and `outline_01`, `synth_01`
 and `cts_04` are trials. Every timing, power and drop figure rests on the
@@ -46,7 +46,9 @@ hold check from its holding registers, the tree stage no longer mends hold,
 the scan chains are ordered on the clock tree, and the ECO stage balances
 the tree within the setup slack of the paths it delays and mends hold with
 delay cells sized per endpoint. Its sign-off run, `signoff_10` (commit
-72f7556, `runs/signoff_10_balance_setup_guard.rst`), ends SIGNOFF OPEN on
+72f7556, `runs/signoff_10_balance_setup_guard.rst`), was made in a clean
+clone whose stages up to detailed routing had been built from the previous
+commit, with the same inputs to them, and it ends SIGNOFF OPEN on
 the same two listed items as release 1.1, with setup at SS +8.25 ps and
 hold at FF +5.51 ps, and `runs/signoff.csv` holds the figures that it
 recorded. Main is not a release, and release 1.1 stays the release.
